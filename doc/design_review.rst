@@ -1,0 +1,153 @@
+Cottonwood-OGU design review
+============================
+
+The plan behind the Cottonwood-OGU specification was checked against the requirements by working concrete
+cases through it. Each row below gives a fault with the case that shows it, the fix now in the specification
+(or the reason for none), and the test or run that covers it. A row stays open until that test or run has
+passed.
+
+The bench runs named below are runs of the top-level testbench, and each of them must pass three
+assertions:
+
+- a tensor-core model reads each row exactly six cycles after its ``tc_issue_valid`` and compares it with the
+  reference model, so the fixed issue-to-write latency is checked on every row
+- rows are issued and released in ring order
+- no control output and no bit of ``tc_rd_data`` is unknown after reset
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 11 24 26 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Metadata for tile row 200 arrives while only row 100 is written, or after the next tile has replaced
+       row 200. The gather reads stale data.
+     - wrong mechanism
+     - A request enters the window only when its row is below the tile's written-row count. Row 0 of a new
+       tile waits until no request of the previous tile is left to issue.
+     - ``test=stream`` (metadata ahead of its tile, tile-link bubbles, back-to-back tiles) on the base
+       revision. The same run on the changed revision comes with the change-order ECO, not yet run.
+     - open
+   * - R2
+     - Row *k* needs banks 0, 1, 0, 3 and row *k* + 1 needs 2, 3, 1, 0. A pick that mixes rows grants slot 2
+       of both in one cycle. They meet in the crossbar and at the operand write ports, and a segment is lost.
+     - wrong mechanism
+     - Every grant of a pick belongs to the row of the oldest window entry.
+     - ``test=conflict`` runs this case. A lost segment shows in the rows that the tensor-core model
+       reads.
+     - open
+   * - R3
+     - A row with all four segments in bank 0 is reported at its first grant. The tensor core reads it six
+       cycles later and finds slots missing, and lanes that no segment covers hold stale or unknown data.
+     - wrong mechanism
+     - ``tc_issue_valid`` follows the row's last grant. The row's first pick writes every lane, with zeros
+       where no segment lands.
+     - The three bench assertions, in every run. ``test=conflict`` holds rows with all segments in one
+       bank.
+     - open
+   * - R4
+     - With one bitmap bit per FP8 element, an FP8 row needs 96 bits of metadata, so the 64-bit link delivers
+       two rows in three cycles.
+     - blocks a target
+     - One bitmap bit per 16-bit element position, which an FP8 pair shares. A row needs 48 bits in BF16
+       and 64 in FP8.
+     - ``test=fp8`` reports rows per kcycle beside the BF16 figure of ``test=workload``.
+     - open
+   * - R5
+     - The goal of 1000 rows per kcycle had no measurement window. Each tile load takes 256 write cycles, and
+       link bubbles cost gather cycles, so a whole-run rate misses it.
+     - risk
+     - The figure is measured from the first to the last operand write of a steady-state window, with a
+       resident tile, conflict-free requests and both links free of bubbles. The whole-run rate is printed
+       beside it.
+     - ``test=workload``, which prints ``FIGURE gather_rows_per_kcycle``.
+     - open
+   * - R6
+     - A core reset alone with 40 rows outstanding refills the credits. The unit then overwrites rows that
+       the tensor core has not read, and the tensor core's later ``tc_release`` pulses overflow the count. A
+       half-sent tile restarts at the wrong row.
+     - blocks a requirement
+     - ``tc_online`` tells the tensor core that the credit ring is full again, and it drops its outstanding
+       rows. ``tc_release`` and ``tc_rd_en`` are ignored in reset. Every tile beat carries its row number.
+     - ``test=core_reset`` resets the core alone with rows outstanding and a tile half sent, then uses every
+       port in the first cycle after reset ends. ``test=axi_reset`` does the same for the AXI domain.
+     - open
+   * - R7
+     - ``rst_n`` falls 300 ps after an edge while ``smem_tile_valid`` is high. A registered ready with a
+       synchronous reset stays high until the next edge, so the beat is accepted and then dropped. The AXI
+       readies fail the same way.
+     - wrong mechanism
+     - Every ready and valid output toward a neighbour is ANDed with its domain's asynchronously asserted
+       reset, and the reset ports are bounded to one core period.
+     - ``test=core_reset`` and ``test=axi_reset`` assert each reset at several points within a cycle with
+       valid held high. No handshake may complete afterwards.
+     - open
+   * - R8
+     - A register behind a clock gate whose enable is low in reset (credit count, configuration) never sees
+       its synchronous reset and stays unknown.
+     - wrong mechanism
+     - Each ``ogu_clock_gate`` is open while its domain is in reset.
+     - The four-state Icarus simulation from all-X (``scripts/fourstate_sim.sh``). Every control output and
+       every gated state register must be known after reset.
+     - open
+   * - R9
+     - The cell limit of 100,000 would pass a netlist of up to 150,000 cells against the planned 50,000.
+     - limit too easy
+     - None. The planned size is an estimate, and synthesis settings alone move the count by half, so the
+       limit stays a ceiling at twice the estimate. The count is reported against 50,000, and ``LANES`` is
+       set to come nearest it.
+     - The cell count of the first synthesis in ``runs/``.
+     - open
+   * - R10
+     - The change order needs the window-full register, which the base revision would optimize away. The
+       ready logic would see only the registered reservation and overflow the two-entry buffer. With the
+       window full and no credits, a counter of issued reads never reaches four, so writes wait for ever.
+     - risk to the change order
+     - The ``WINDOW_FULL_CYCLES`` counter keeps the register. The tile pop and ready logic read the
+       bank-select decision. The counter counts cycles reserved for reads while a write waits.
+     - ``test=backpressure`` on the base revision, with all requests in bank 0, no credits and a tile beat
+       every cycle. The buffer must never overflow, and a write must land at least every fifth cycle. The
+       change-order ECO run on the routed base database (within the frozen table and 300 cells) and the
+       same case on the changed revision are not yet run.
+     - open
+   * - R11
+     - A feed with each rail every 80 um in two rows cannot hold 3% at realistic power. Sign-off would also
+       add the macro figures to the kit views' placeholder clock energy (1.345 pJ per edge), about 65 mW
+       more.
+     - blocks a target
+     - A written power budget of about 60 mW. Feed points are 16 um pads on a 30 um checkerboard. Sign-off
+       reads run-time copies of the macro views without the placeholder energy, so each macro counts once at
+       the specification's figure.
+     - ``signoff run --only power,ir`` on the first routed database with the workload's activity, at 2% or
+       less per rail. Not yet run.
+     - open
+   * - R12
+     - A fakeram turned by 90 degrees has its pins on a horizontal edge. M4 runs horizontally only and the
+       macro's M4 obstruction covers the pin column, so no pin has a clean access point and routing fails.
+     - wrong mechanism
+     - Staging banks and metadata buffers stand upright. The floorplan places the staging banks in pairs
+       around shared channels on either side of a centre that holds the crossbar and the operand banks.
+     - The first global and detailed route, with no pin-access error on any macro pin and a clean grid
+       check. Not yet run.
+     - open
+   * - R13
+     - A 12 um gap between operand banks gets no tap cell, so cells placed there break the tap rule.
+     - blocks a check
+     - Every gap beside a macro is at least 14 um wide or holds a hard placement blockage.
+     - The tap check of ``signoff run --early`` on the placed database, and the CI floorplan check
+       (``scripts/check_floorplan``) for keep-outs.
+     - open
+
+These points of the plan were worked through in the same way and found sound:
+
+- every datapath stage is 512 bits wide, as the ports are
+- the five-edge pipeline fits the six cycles that the tensor core's scoreboard assumes
+- macro timing is the kit's (218 ps read, 240 ps with the 10% derate, 55 ps setup)
+- the port budgets and clock uncertainties match the limits, and ``axi_clk`` and ``clk`` are related
+- the tensor-core address path takes about 620 of 909 ps, the crossbar stage about 520 ps and the pick loop
+  about 600 ps

@@ -1,0 +1,167 @@
+Cottonwood-OGU integration notes
+================================
+
+The unit sits in a strip of 350 x 87.5 um between shared memory on the north and the tensor core on the
+south (the die size is an estimate until RTL freeze, see the Cottonwood-OGU specification, section
+Estimates). Ports, protocols and registers are defined in the interface specification.
+
+Clocks
+------
+
+``clk`` (909 ps) and ``axi_clk`` (1818 ps) both enter at the middle of the south edge. ``axi_clk`` is ``clk``
+divided by two outside the block. Its rising edges must coincide with every other rising edge of ``clk`` at
+the ports.
+
+- The block times the two as related clocks, with a path between them as a single-cycle path of 909 ps.
+- We take no offset between the two rising edges at the ports. The clock uncertainty (27 ps for setup, 10 ps
+  for hold) is the only allowance, and it also covers jitter.
+- Inside the block the ``axi_clk`` tree is balanced to the mean latency of the ``clk`` tree.
+- In scan shift both ports run at 10 ns.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. The chip may assert
+either at any time and release it at any time. The block asserts each asynchronously and releases it through
+its own synchronizer on its own clock. The outputs that complete a handshake fall within one core period
+(909 ps) of the reset port falling. A transfer that completes in that time belongs to the traffic that the
+reset discards, so the obligations below cover it.
+
+After a core reset (``rst_n``):
+
+- Shared memory restarts both links at a tile boundary, with row 0 of a tile on the tile link and the first
+  word of that tile on the metadata link.
+- The tensor core drops every row that it holds as outstanding and waits for ``tc_online``. From then on it
+  releases only rows issued after the reset, in ring order from row 0, and reads each of them no earlier
+  than six cycles after its ``tc_issue_valid``.
+
+After an AXI reset alone (``axi_rst_n``), the AXI4-Lite master drops its transactions in flight. A write in
+flight at the reset was either applied or lost, so software writes it again or reads it back.
+
+The interface specification, section Resets, gives the value of every port during and after each reset.
+
+Obligations of the neighbours
+-----------------------------
+
+Shared memory:
+
+- Valid never waits for ready, and data is held with valid until the transfer.
+- Tile beats arrive in row order, each with its row number on ``smem_tile_row``.
+- Metadata words arrive in tile order, ``META_ROWS`` words per tile.
+- Neither link waits on the other. Row 0 of a tile can wait at ``smem_tile_ready`` until every request of the
+  previous tile has issued, and those requests need the previous tile's metadata, so metadata must keep
+  flowing while a tile beat waits.
+
+Tensor core:
+
+- It releases only rows that were issued, in ring order.
+- It reads each row from the sixth cycle after its ``tc_issue_valid``. An earlier read can return the
+  previous content.
+- It reads and releases rows without waiting for more than 64 to be issued, because the unit issues no row
+  without a free credit.
+
+Port timing
+-----------
+
+Every budget is the time outside the block, counted from the mean clock arrival at the block's registers.
+The chip's registers on the other side must be clocked at that mean arrival. Minimum delays are zero. Every
+input is timed with a ``BUFx2_ASAP7_75t_R`` driving it, and every output with 5 fF of load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 18 18
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - North
+     - ``smem_tile_*``, ``smem_meta_*``
+     - ``clk``
+     - 410 ps
+     - 410 ps
+   * - South
+     - ``tc_rd_en``, ``tc_rd_addr``, ``tc_release``
+     - ``clk``
+     - 320 ps
+     -
+   * - South
+     - ``tc_rd_data``, ``tc_issue_valid``, ``tc_issue_row``, ``tc_online``
+     - ``clk``
+     -
+     - 455 ps
+   * - West
+     - ``s_axil_*``
+     - ``axi_clk``
+     - 900 ps
+     - 900 ps
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period (364 ps)
+     - 40% of the period (364 ps)
+   * - West
+     - ``rst_n``, ``axi_rst_n``
+     - none
+     - 909 ps, no hold check
+     -
+
+In ``shift`` every port is held to 40% of the 10 ns period each way, and ``scan_en`` and ``test_mode`` are 1.
+In ``func`` both are 0.
+
+The reset ports have no cycle budget, because a reset is asserted at any time and released through the
+synchronizers. Their paths to the synchronizers and through the reset gates to the handshake outputs are
+bounded to one core period by a maximum delay instead, and they have no hold check.
+
+Pin order
+---------
+
+Each interface sits over the logic that it feeds. Bit 0 of each bus is at the west end of its group. The
+floorplan script finds the ports by name and sets every pin's exact coordinates and layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Edge
+     - Place
+     - Ports
+   * - North
+     - over the centre
+     - ``smem_tile_data[255:0]``, then ``smem_tile_valid``, ``smem_tile_row``, ``smem_tile_ready``, then
+       ``smem_tile_data[511:256]``
+   * - North
+     - east end, above the metadata buffers
+     - ``smem_meta_data``, ``smem_meta_valid``, ``smem_meta_ready``
+   * - South
+     - under operand banks 0 to 3
+     - ``tc_rd_data[255:0]``, 64 bits under each bank and the channel that it faces
+   * - South
+     - middle of the edge
+     - ``clk``, ``axi_clk``, ``tc_rd_en``, ``tc_rd_addr``, ``tc_issue_valid``, ``tc_issue_row``,
+       ``tc_release``, ``tc_online``
+   * - South
+     - under operand banks 4 to 7
+     - ``tc_rd_data[511:256]``
+   * - West
+     - north part
+     - ``s_axil_*``
+   * - West
+     - middle
+     - ``rst_n``, ``axi_rst_n``
+   * - West
+     - south part
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The north edge holds 588 pins, 522 of them over the centre of about 160 um (one every 0.31 um). The south
+edge holds 530 and the west edge 148.
+
+Power
+-----
+
+The block runs at 0.7 V on one supply, ``VDD`` and ``VSS``, and draws about 60 mW (86 mA on each rail, an
+estimate until the first routed power run). The chip's upper grid must land on the block's M9 straps. The
+block's IR budget assumes 16 um pads on a 30 um checkerboard over the die, VDD and VSS alternating along
+both axes. The block takes the whole 3% IR-drop limit by itself, so any drop in the chip's grid comes on top
+of it.

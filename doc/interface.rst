@@ -1,0 +1,505 @@
+Cottonwood-OGU interface
+========================
+
+The unit has one level, ``ogu``. Every port below is a top-level port. Widths follow ``LANES`` only inside
+the crossbar, so the ports are the same for every lane count.
+
+Conventions
+-----------
+
+- Cycle *n* is the interval after clock edge *n* of ``clk``. A signal "in cycle *n*" is sampled at edge *n + 1*.
+- A valid/ready transfer happens at an edge where both are high. Valid never waits for ready, and data is
+  held with valid until the transfer.
+- Bit 0 is the least significant bit of every bus. Lane, slot and element numbers count from the low end.
+- An operand row is 512 bits. A slot is one quarter of a row (128 bits), a segment is one 128-bit word of a
+  staging bank, and an element position is one 16-bit field (32 per row). In FP8 an element position holds
+  a pair of FP8 values.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 909 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - south
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges on every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core domain reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - AXI domain reset, active low
+   * - ``smem_tile_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - tile beat valid
+   * - ``smem_tile_row``
+     - in
+     - 8
+     - clk
+     - north
+     - tile row number of the beat
+   * - ``smem_tile_data``
+     - in
+     - 512
+     - clk
+     - north
+     - one tile row
+   * - ``smem_tile_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - tile beat accepted
+   * - ``smem_meta_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - metadata word valid
+   * - ``smem_meta_data``
+     - in
+     - 64
+     - clk
+     - north
+     - one metadata word
+   * - ``smem_meta_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - metadata word accepted
+   * - ``tc_issue_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - one operand row issued this cycle
+   * - ``tc_issue_row``
+     - out
+     - 6
+     - clk
+     - south
+     - operand row number of the issued row
+   * - ``tc_release``
+     - in
+     - 1
+     - clk
+     - south
+     - the tensor core frees one operand row
+   * - ``tc_online``
+     - out
+     - 1
+     - clk
+     - south
+     - core domain out of reset, credit ring full
+   * - ``tc_rd_en``
+     - in
+     - 1
+     - clk
+     - south
+     - operand read enable
+   * - ``tc_rd_addr``
+     - in
+     - 6
+     - clk
+     - south
+     - operand row to read
+   * - ``tc_rd_data``
+     - out
+     - 512
+     - clk
+     - south
+     - operand row, two cycles after its address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - west
+     - write address handshake
+   * - ``s_axil_awaddr``, ``s_axil_awprot``
+     - in
+     - 12, 3
+     - axi_clk
+     - west
+     - write address, protection (ignored)
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - west
+     - write data handshake
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - axi_clk
+     - west
+     - write data and byte strobes
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - axi_clk
+     - west
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - axi_clk
+     - west
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - west
+     - read address handshake
+   * - ``s_axil_araddr``, ``s_axil_arprot``
+     - in
+     - 12, 3
+     - axi_clk
+     - west
+     - read address, protection (ignored)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - axi_clk
+     - west
+     - read data handshake
+   * - ``s_axil_rdata``, ``s_axil_rresp``
+     - out
+     - 32, 2
+     - axi_clk
+     - west
+     - read data and response
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - test mode, 0 in function
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - west
+     - scan chain outputs, tied low in the RTL and driven by the chains after scan insertion
+
+Every output toward a neighbour that completes a handshake (``smem_tile_ready``, ``smem_meta_ready``,
+``tc_issue_valid``, ``tc_online`` and the AXI ready and valid outputs) is a register ANDed with its domain's
+reset, so it falls as soon as the reset is asserted.
+
+Tile link
+---------
+
+A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat per row in row order
+0, 1, ..., ``TILE_ROWS`` - 1. Each beat carries its row number on ``smem_tile_row``.
+
+- Quarter *q* of a beat (``smem_tile_data[128q+127:128q]``) is written into staging bank (*q* + *r*) mod 4 at
+  address *r*, where *r* is the row number.
+- The unit expects row 0 of a new tile after the last row of the previous tile, and row *r* + 1 after row *r*.
+  A beat whose row number is not the expected one is accepted and dropped, and counts in ``BEATS_DROPPED``.
+- ``smem_tile_ready`` is low while the two-entry input buffer is full. A beat with row 0 stays in the buffer
+  until no request of the previous tile is left to issue, so the link stalls at a tile boundary until the
+  previous tile's gathers are done.
+- A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
+  then *r* + 1. The count returns to zero when the previous tile is handed over.
+
+Metadata link
+-------------
+
+One 64-bit metadata word describes one gathered operand row. A tile has ``META_ROWS`` words (1 to 128), sent
+in order. The words of tile *k* are the *k*-th group of ``META_ROWS`` words after reset, and go into metadata
+buffer *k* mod 2. A buffer is free again once every request of its tile has issued, so metadata can run up
+to two tiles ahead of the gathers. ``smem_meta_ready`` is low while the buffer that the next word would fill
+still holds a tile.
+
+Word layout
+~~~~~~~~~~~
+
+The word gives a 32-bit element bitmap (bit *p* for element position *p* of the row) and one tile-row
+coordinate per slot. ``FORMAT`` selects the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - BF16 (``FORMAT`` = 0)
+     - FP8 (``FORMAT`` = 1)
+   * - bitmap[7:0]
+     - w[7:0]
+     - w[7:0]
+   * - bitmap[15:8]
+     - w[15:8]
+     - w[23:16]
+   * - bitmap[23:16]
+     - w[31:24]
+     - w[39:32]
+   * - bitmap[31:24]
+     - w[39:32]
+     - w[55:48]
+   * - coordinate of slot 0
+     - w[23:16]
+     - w[15:8]
+   * - coordinate of slot 1
+     - w[23:16]
+     - w[31:24]
+   * - coordinate of slot 2
+     - w[47:40]
+     - w[47:40]
+   * - coordinate of slot 3
+     - w[47:40]
+     - w[63:56]
+
+In BF16 a word holds two K-blocks of 16 bitmap bits and one 8-bit coordinate each (bits 63:48 are ignored).
+In FP8 it holds four K-blocks of 8 bitmap bits and one coordinate each.
+
+Decode
+~~~~~~
+
+Slot *s* of a gathered row takes quarter *s* of tile row ``coord[s]``, which lies in staging bank
+(*s* + ``coord[s]``) mod 4 at address ``coord[s]``. A segment request (bank, row, slot) is made for each slot whose
+eight bitmap bits are not all zero, in slot order. A row whose bitmap is all zero makes one request that
+reads no bank and writes the whole row as zeros. The decoder marks each row's last request.
+
+Element position *p* (slot *p* / 8, element *p* mod 8) of the row before the crossbar is
+``tile[coord[s]][128s + 16e + 15 : 128s + 16e]`` if bitmap bit *p* is set, and zero otherwise.
+
+A coordinate must be below ``TILE_ROWS``. A larger one does not stall the unit, but its lanes are
+unspecified.
+
+Swizzle patterns
+~~~~~~~~~~~~~~~~
+
+The crossbar places ``LANES`` lanes of 512 / ``LANES`` bits. With *S* = ``LANES`` / 4 lanes per slot, input lane
+*i* = *s* *S* + *j* is lane *j* of slot *s*. Output lane *o* takes input lane src(*o*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SWIZZLE``
+     - Name
+     - src(*o*)
+   * - 0
+     - linear
+     - *o*
+   * - 1
+     - XOR
+     - *s* *S* + (*j* XOR *s*), with *o* = *s* *S* + *j*
+   * - 2
+     - rotate
+     - ((*s* + *R*) mod 4) *S* + *j*, with *o* = *s* *S* + *j* and *R* = operand row number mod 4
+   * - 3
+     - interleave
+     - *s* *S* + *j*, with *o* = 4 *j* + *s*
+
+Schedule and issue
+------------------
+
+Requests wait in a queue and move in order into a four-entry window. A request enters the window only when
+its tile row has been written (row below the written-row count of the tile it belongs to).
+
+Each cycle the pick grants window entries, oldest first. An entry is granted when it belongs to the same
+operand row as the oldest entry and its bank is neither reserved by a tile write nor granted to an older
+entry in this cycle. A request without a bank is granted whenever it is the oldest. Grants are removed from
+the window at once, and the next pick sees the refilled window.
+
+- A row's first pick takes an operand-row credit and is made only when one is free. It writes every lane of
+  the row, with zeros in lanes whose slot is not granted in that pick. Later picks of the row write only the
+  lanes of their granted slots (masked write).
+- Operand rows are used in ring order 0, 1, ..., 63, 0. The credit count is 64 after reset.
+- A row is issued at the edge that registers its last grant. ``tc_issue_valid`` is high for one cycle per row,
+  in the cycle after that edge, with ``tc_issue_row``. Rows issue in metadata order.
+- The row is written into the operand banks at the fifth edge after its issue edge. The tensor core may read
+  it from the sixth cycle after ``tc_issue_valid`` (the address presented in cycle 6 counting from the cycle
+  of ``tc_issue_valid`` as 0).
+
+Throughput is one row per cycle when each row's requests fall in distinct banks, the request queue is fed,
+no tile write takes the banks and credits are free.
+
+Bank select
+~~~~~~~~~~~
+
+A tile write needs all four staging banks for one cycle. The reservation is registered one cycle ahead. In
+the base revision a waiting tile beat always takes the banks in the next cycle, and the pick grants nothing
+that needs a bank in that cycle.
+
+Read port
+---------
+
+``tc_rd_en`` and ``tc_rd_addr`` presented in cycle *n* are sampled by all eight operand banks at edge *n* + 1.
+The data is registered at edge *n* + 2 and appears on ``tc_rd_data`` in cycle *n* + 2. ``tc_rd_data`` holds
+its value while no read is made. A read sampled at the same edge as a write of that row returns the old
+content.
+
+``tc_release`` returns one credit for each cycle in which it is high. Rows are released in ring order, and
+only after they were issued. A release while all 64 credits are free is ignored.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes ``awaddr[11:2]`` and ``araddr[11:2]``. It handles one write and one read at a
+time, independently. A write takes AW and W in either order or together. A mapped address answers OKAY
+(``2'b00``) and an unmapped one SLVERR (``2'b10``, reads return zero). Writes honour ``wstrb``. A write to a
+read-only register is ignored and answers OKAY. Configuration registers and counters are clocked by ``clk``.
+``bvalid`` rises only after the register holds the new value, so a read issued after the response returns
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4F475501
+     - constant
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0
+     - [0] ``FORMAT`` (0 BF16, 1 FP8), [5:4] ``SWIZZLE``
+   * - 0x008
+     - ``GEOMETRY``
+     - RW
+     - 0x007F00FF
+     - [7:0] ``TILE_ROWS`` - 1, [22:16] ``META_ROWS`` - 1
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x00004001
+     - [0] online, [1] idle (no tile open, no metadata held, queue and window empty), [14:8] free credits
+   * - 0x010
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0
+     - writing 1 to bit 0 clears every counter
+   * - 0x020
+     - ``ROWS_ISSUED``
+     - RO
+     - 0
+     - operand rows issued
+   * - 0x024
+     - ``BEATS_WRITTEN``
+     - RO
+     - 0
+     - tile beats written into the staging banks
+   * - 0x028
+     - ``BEATS_DROPPED``
+     - RO
+     - 0
+     - tile beats dropped for an unexpected row number
+   * - 0x02C
+     - ``CONFLICT_CYCLES``
+     - RO
+     - 0
+     - cycles in which an entry of the oldest row was not granted because its bank was taken
+   * - 0x030
+     - ``WINDOW_FULL_CYCLES``
+     - RO
+     - 0
+     - cycles in which all four window entries hold requests
+   * - 0x034
+     - ``CREDIT_STALL_CYCLES``
+     - RO
+     - 0
+     - cycles in which the oldest row waits for a credit
+   * - 0x038
+     - ``META_WORDS``
+     - RO
+     - 0
+     - metadata words accepted
+
+Counters are 32 bits and wrap. A clear in the same cycle as an increment leaves the counter at zero.
+
+``FORMAT``, ``SWIZZLE`` and ``META_ROWS`` are taken when a tile's first metadata word is accepted and stay with
+that tile. ``TILE_ROWS`` is taken when a tile's row 0 is written. A write to ``CONFIG`` or ``GEOMETRY`` therefore
+takes effect from the next tile, and software changes them only while ``STATUS.idle`` is 1.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Tile write and gather read of the same bank in one cycle
+     - Cannot happen. The reservation made one cycle ahead gives the cycle to the write.
+   * - Gather of a row that is still being written
+     - The request waits outside the window until the row's beat is written, then reads the new data.
+   * - New tile against requests of the old tile
+     - Row 0 of the new tile waits in the input buffer until every request of the old tile has issued,
+       so every gather of a tile reads that tile's data.
+   * - Metadata word for a buffer still in use
+     - ``smem_meta_ready`` stays low until the buffer's tile has issued its last request.
+   * - AXI write against the core's use of a configuration register
+     - The tile in progress keeps the values it took at its start.
+   * - AXI write to ``COUNTER_CLEAR`` against a counter increment
+     - The counter reads zero afterwards.
+   * - AXI read and write of the same register in flight together
+     - The read returns the old or the new value. The order is free.
+   * - ``tc_release`` in the cycle of a row's first pick
+     - Both take effect, so the credit count is unchanged.
+   * - Tensor-core read of a row in the cycle of its write
+     - Returns the old content. A read from the sixth cycle after ``tc_issue_valid`` returns the new row.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released
+through a two-stage synchronizer on its own clock.
+
+While ``rst_n`` is low, ``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_valid`` and ``tc_online`` are low,
+``tc_rd_data`` is zero, ``tc_release`` and ``tc_rd_en`` are ignored, and ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low. A core reset clears the staging and metadata state, the queue and window, the
+pipeline, the counters and the configuration registers, and refills the credit ring. A half-sent tile is
+lost, and its remaining beats are dropped until a beat with row 0 arrives. The shared memory restarts both
+links at a tile boundary.
+
+While ``axi_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` are low. An AXI reset alone clears only the slave's protocol state. Configuration, counters
+and core traffic are not affected. A write in flight when it is asserted is either applied or lost.
+
+The first cycle after a reset ends is the cycle in which ``tc_online`` (core) or ``s_axil_awready`` (AXI) is
+first seen high again. Both rise within four edges of their own clock after the reset input rises, and every
+port of that domain takes a transfer from that cycle on.
