@@ -238,7 +238,8 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   until no request of the previous tile is left to issue, so the link stalls at a tile boundary until the
   previous tile's gathers are done.
 - A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
-  then *r* + 1. The count returns to zero when the previous tile is handed over.
+  then *r* + 1. The count returns to zero when row 0 of the next tile is written, which cannot happen
+  before the previous tile has been handed over.
 
 Metadata link
 -------------
@@ -332,7 +333,8 @@ Schedule and issue
 ------------------
 
 Requests wait in a queue and move in order into a four-entry window. A request enters the window only when
-its tile row has been written (row below the written-row count of the tile it belongs to).
+its tile row has been written (row below the written-row count of the tile it belongs to). A request without
+a bank waits for row 0 of its tile, so that no tile retires before its data has started to arrive.
 
 Each cycle the pick grants window entries, oldest first. An entry is granted when it belongs to the same
 operand row as the oldest entry and its bank is neither reserved by a tile write nor granted to an older
@@ -406,7 +408,7 @@ it.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0x00004001
+     - 0x00004003
      - [0] online, [1] idle (no tile open, no metadata held, queue and window empty), [14:8] free credits
    * - 0x010
      - ``COUNTER_CLEAR``
@@ -432,7 +434,8 @@ it.
      - ``CONFLICT_CYCLES``
      - RO
      - 0
-     - cycles in which an entry of the oldest row was not granted because its bank was taken
+     - cycles in which an entry of the oldest row was not granted because its bank was taken by an older
+       grant or by a tile write
    * - 0x030
      - ``WINDOW_FULL_CYCLES``
      - RO
@@ -452,7 +455,7 @@ it.
 Counters are 32 bits and wrap. A clear in the same cycle as an increment leaves the counter at zero.
 
 ``FORMAT``, ``SWIZZLE`` and ``META_ROWS`` are taken when a tile's first metadata word is accepted and stay with
-that tile. ``TILE_ROWS`` is taken when a tile's row 0 is written. A write to ``CONFIG`` or ``GEOMETRY`` therefore
+that tile. ``TILE_ROWS`` is taken when a tile's row 0 is accepted. A write to ``CONFIG`` or ``GEOMETRY`` therefore
 takes effect from the next tile, and software changes them only while ``STATUS.idle`` is 1.
 
 Where requests meet
