@@ -80,11 +80,19 @@ module ogu_meta (
   wire [6:0] accept_index_next = accept_last ? 7'd0 : accept_index + 7'd1;
   wire       accept_tile_next = accept_tile ^ accept_last;
 
+  // Each tile's fields are written with constant selects. A variable part-select write is
+  // read by Yosys as a shift with a negative offset, which Verilator evaluates wrongly.
   always @(posedge clk) begin
     if (accept && accept_first) begin
-      tile_format[accept_tile] <= cfg_format;
-      tile_swizzle[2*accept_tile +: 2] <= cfg_swizzle;
-      tile_rows_m1[7*accept_tile +: 7] <= cfg_meta_rows_m1;
+      if (accept_tile) begin
+        tile_format[1] <= cfg_format;
+        tile_swizzle[3:2] <= cfg_swizzle;
+        tile_rows_m1[13:7] <= cfg_meta_rows_m1;
+      end else begin
+        tile_format[0] <= cfg_format;
+        tile_swizzle[1:0] <= cfg_swizzle;
+        tile_rows_m1[6:0] <= cfg_meta_rows_m1;
+      end
     end
   end
 
