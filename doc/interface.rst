@@ -236,7 +236,8 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   A beat whose row number is not the expected one is accepted and dropped, and counts in ``BEATS_DROPPED``.
 - ``smem_tile_ready`` is low while the two-entry input buffer is full. A beat with row 0 stays in the buffer
   until no request of the previous tile is left to issue, so the link stalls at a tile boundary until the
-  previous tile's gathers are done.
+  previous tile's gathers are done. Requests whose metadata has not arrived yet count as left to issue, so
+  the previous tile's last metadata word must arrive before the next tile can start.
 - A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
   then *r* + 1. The count returns to zero when row 0 of the next tile is written, which cannot happen
   before the previous tile has been handed over.
@@ -248,7 +249,8 @@ One 64-bit metadata word describes one gathered operand row. A tile has ``META_R
 in order. The words of tile *k* are the *k*-th group of ``META_ROWS`` words after reset, and go into metadata
 buffer *k* mod 2. A buffer is free again once every request of its tile has issued, so metadata can run up
 to two tiles ahead of the gathers. ``smem_meta_ready`` is low while the buffer that the next word would fill
-still holds a tile.
+still holds a tile. It is also low in cycles in which the decoder reads the buffer that is being filled,
+because each buffer is a single-port memory and the read wins.
 
 Word layout
 ~~~~~~~~~~~
@@ -452,7 +454,7 @@ it.
      - 0
      - metadata words accepted
 
-Counters are 32 bits and wrap. A clear in the same cycle as an increment leaves the counter at zero.
+Reserved bits and ``COUNTER_CLEAR`` read as zero. Counters are 32 bits and wrap. A clear in the same cycle as an increment leaves the counter at zero.
 
 ``FORMAT``, ``SWIZZLE`` and ``META_ROWS`` are taken when a tile's first metadata word is accepted and stay with
 that tile. ``TILE_ROWS`` is taken when a tile's row 0 is accepted. A write to ``CONFIG`` or ``GEOMETRY`` therefore
@@ -497,7 +499,8 @@ While ``rst_n`` is low, ``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_val
 ``s_axil_arready`` are low. A core reset clears the staging and metadata state, the queue and window, the
 pipeline, the counters and the configuration registers, and refills the credit ring. A half-sent tile is
 lost, and its remaining beats are dropped until a beat with row 0 arrives. The shared memory restarts both
-links at a tile boundary.
+links at a tile boundary. The staging banks, metadata buffers and operand banks keep their contents through
+a reset, but no row is presented to the tensor core again until it is issued anew.
 
 While ``axi_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
 ``s_axil_rvalid`` are low. An AXI reset alone clears only the slave's protocol state. Configuration, counters
@@ -505,4 +508,5 @@ and core traffic are not affected. A write in flight when it is asserted is eith
 
 The first cycle after a reset ends is the cycle in which ``tc_online`` (core) or ``s_axil_awready`` (AXI) is
 first seen high again. Both rise within four edges of their own clock after the reset input rises, and every
-port of that domain takes a transfer from that cycle on.
+port of that domain takes a transfer from that cycle on. Until then the readies stay low, so no transfer
+completes between the rise of the reset input and that cycle.

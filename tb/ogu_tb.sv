@@ -334,7 +334,6 @@ module ogu_tb;
   int count_written = 0;
   int count_dropped = 0;
   int count_meta = 0;
-  int count_bad_sent = 0;
 
   // throughput
   int first_link_cycle = 0;
@@ -607,7 +606,6 @@ module ogu_tb;
       smem_tile_data = tile_beat(16'hFFFF, row);
       tile_good = 0;
       tile_pending = 1;
-      count_bad_sent++;
     end else if (!chance(tile_bubble)) begin
       smem_tile_row = tile_row[7:0];
       smem_tile_data = tile_beat(group_seed[group], tile_row);
@@ -694,7 +692,6 @@ module ogu_tb;
       smem_tile_row = 8'd77;
       smem_tile_data = tile_beat(16'hFFFF, 77);
       tile_good = 0;
-      count_bad_sent++;
     end else begin
       smem_tile_row = 8'd0;
       smem_tile_data = tile_beat(group_seed[tile_group], 0);

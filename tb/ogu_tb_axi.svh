@@ -19,8 +19,6 @@
   logic [33:0] held_read = '0;
   bit write_busy = 0;
   bit read_busy = 0;
-  int aw_cycle = 0;
-  int b_cycle = 0;
   int ar_cycle = 0;
   int rows_at_aw = 0;
   int rows_at_b = 0;
@@ -66,7 +64,6 @@
       if (aw_fire) begin
         if (address_taken) fail("second write address taken before the response");
         address_taken = 1;
-        aw_cycle = cycle;
         rows_at_aw = count_rows;
       end
       if (w_fire) begin
@@ -82,7 +79,6 @@
         last_bresp = s_axil_bresp;
         address_taken = 0;
         data_taken = 0;
-        b_cycle = cycle;
         rows_at_b = count_rows;
       end
       if (r_fire) begin
