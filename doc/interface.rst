@@ -210,15 +210,16 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - clk
+     - clk, axi_clk
      - west
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
-     - clk
+     - clk, axi_clk
      - west
-     - scan chain outputs, tied low in the RTL and driven by the chains after scan insertion
+     - scan chain outputs, tied low in the RTL and driven by the chains after scan insertion. Chain 0 holds
+       the ``axi_clk`` flops and chains 1 to 15 the ``clk`` flops.
 
 Every output toward a neighbour that completes a handshake (``smem_tile_ready``, ``smem_meta_ready``,
 ``tc_issue_valid``, ``tc_online`` and the AXI ready and valid outputs) is a register ANDed with its domain's

@@ -1,5 +1,7 @@
 include = "signoff/ogu.limits.toml"
 design = "design.json"
+# axi_clk is clk divided by two outside the block, with its rising edges on every other clk edge
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/results/1_synth.v"
@@ -25,3 +27,17 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-stage synchronizers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis"

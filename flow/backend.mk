@@ -1,0 +1,74 @@
+# Included by the Makefile after the placement stage, whose variables and stage macro it uses
+OPENROAD_BATCH := openroad -exit -no_init -threads $(THREADS)
+VIEWS := $(CURDIR)/build/views
+KLAYOUT_LYT := $(FLOW_BUILD)/objects/klayout.lyt
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: cts grt route gds layout-png views checks slvt utilization channels scan-shift signoff
+
+# CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(SETTINGS) flow/cts.tcl,\
+	  $(OPENROAD_BATCH) flow/cts.tcl > $(FLOW_BUILD)/logs/6_cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_cts.log; exit 1; })
+
+grt: cts
+	$(call stage,grt,$(STAMPS)/cts $(SETTINGS) flow/grt.tcl,\
+	  $(OPENROAD_BATCH) flow/grt.tcl > $(FLOW_BUILD)/logs/7_grt.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/7_grt.log; exit 1; })
+
+route: grt
+	$(call stage,route,$(STAMPS)/grt $(SETTINGS) flow/drt.tcl,\
+	  $(OPENROAD_BATCH) flow/drt.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; })
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, so it is written for the results folder
+gds: route
+	$(call stage,gds,$(STAMPS)/route,\
+	  mkdir -p $(FLOW_BUILD)/objects && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(KLAYOUT_LYT) --reference-dir $(RESULTS) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEF_CELLS) $(ADDITIONAL_LEFS) && \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=ogu -rd in_def=$(RESULTS)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(RESULTS)/final.gds \
+	    -rd tech_file=$(KLAYOUT_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(FLOW_BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/9_gds.log; exit 1; })
+
+layout-png: gds
+	klayout -zz -rd gds=$(RESULTS)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd out=$(FLOW_BUILD)/reports/layout.png -r flow/layout_png.py
+
+# POWER VIEWS
+# Macro Liberty copies without placeholder energy, and the feed points under the pads for the sign-off configuration
+views: route
+	python3 scripts/macro_views.py $(VIEWS)
+	python3 scripts/power_sources.py $(RESULTS)/final.def $(VIEWS)/power_sources.toml
+
+# OWN CHECKS
+slvt: route
+	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_slvt.tcl
+
+utilization: route
+	ODB=$(RESULTS)/5_place.odb $(OPENROAD_BATCH) scripts/check_utilization.tcl
+	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_utilization.tcl
+
+channels: grt
+	ODB=$(RESULTS)/7_grt.odb $(OPENROAD_BATCH) scripts/check_channels.tcl
+
+scan-shift: route
+	scripts/scan_shift_sim.sh $(RESULTS)/final.v
+
+# Every check runs, and the target fails after them if any failed
+checks:
+	@failed=""; \
+	for check in slvt utilization channels scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+# SIGN-OFF
+signoff: gds views
+	signoff run signoff/ogu.toml -j $(THREADS) --out $(FLOW_BUILD)/signoff; status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

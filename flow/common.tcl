@@ -1,0 +1,39 @@
+# SESSION
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $thread_count
+
+set project_root $::env(PROJECT_ROOT)
+set results $::env(FLOW_BUILD)/results
+set reports $::env(FLOW_BUILD)/reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+
+# CORNERS
+# Slow is SS at 0.63 V and 100 C, fast is FF. The macros have a typical view only, which both corners read.
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] kind date
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_${date}.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc load_stage {odb} {
+  global project_root platform
+  read_db $odb
+
+  # DFFHQx4 has no scan twin, and the clock gates come from the RTL
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* SDFL*}]
+  read_sdc $project_root/constraints/ogu_flow.sdc
+  source $platform/setRC.tcl
+
+  # The platform gives the M8 and M9 power mesh no resistance, which stops the grid analysis (PSM-0021)
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

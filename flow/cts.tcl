@@ -1,0 +1,240 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage $results/5_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start [clock seconds]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree's trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would give the 22 macro clock pins a tree of their own and clock them well before the
+# flops. They are taken off the clock net here and hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/[[$iterm getMTerm] getName] has no clock" }
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "CTS: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+# Nets of a clock reached through buffers and inverters only, so never behind a clock gate
+proc ungated_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend found $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV|CKINV|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
+# that buffer's delay comes nearest the registers' mean, with a penalty for the wire to reach it. A second
+# round corrects each choice by the buffer delay that it measured.
+set ::clock_tree_built 1
+set flow_sdc $project_root/constraints/ogu_flow.sdc
+source $flow_sdc
+estimate_parasitics -placement
+
+proc late_arrival {pin} { return [get_property $pin arrival_max_rise] }
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set total [expr {$total + [late_arrival $pin]}]
+  incr count
+}
+set target [expr {$total / $count}]
+puts [format "CTS: late arrival at slow over %d register clock pins: mean %.1f ps" $count $target]
+
+set taps {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  if {![dict exists $taps $root_name]} {
+    set found {}
+    foreach net [ungated_nets [$block findNet $root_name]] {
+      set driver ""
+      set points {}
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+        lappend points [[$pin getInst] getLocation]
+      }
+      foreach bterm [$net getBTerms] { lappend points [lrange [$bterm getFirstPinLocation] 1 2] }
+      set arrival [expr {$driver eq "" ? 0.0 : [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+      lappend found [list $net $arrival $points]
+    }
+    dict set taps $root_name $found
+  }
+}
+
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+proc choose_tap {candidates x y delay target} {
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    set distance 1e30
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($::dbu))}]
+    }
+    set cost [expr {abs($arrival + $delay - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+set copies 0
+set buffers {}
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root_name
+  lassign [$iterm getAvgXY] found x y
+  lassign [choose_tap [dict get $taps $root_name] $x $y 35.0 $target] net arrival distance
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$copies]
+  set output [odb::dbNet_create $block clknet_macro_$copies]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries { [lindex $entry 0] connect $output }
+  dict set buffers $macro [list $buffer $x $y $root_name [lindex $entries 0]]
+  incr copies
+}
+detailed_placement
+estimate_parasitics -placement
+
+dict for {macro entry} $buffers {
+  lassign $entry buffer x y root_name first
+  set input [late_arrival [get_pins [$buffer getName]/A]]
+  set output [late_arrival [get_pins [$buffer getName]/Y]]
+  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $target] net arrival distance
+  if {$net ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps" $macro [$net getName] $arrival $distance \
+    [expr {$output - $input}]]
+}
+detailed_placement
+
+# TIMING WITH THE TREE
+estimate_parasitics -placement
+
+# AXI_CLK BALANCE
+# Port budgets and the crossings between the two clocks count from each clock's mean register arrival, so
+# the small axi_clk tree is delayed at its root by a chain of buffers to the mean latency of clk. The mean is
+# slow to measure, so the chain is sized by the late arrival at the tree's root pin.
+proc mean_latency {clock corner} {
+  return [mean_clock_arrival $clock $corner]
+}
+set core_mean [mean_latency clk slow]
+set axi_mean [mean_latency axi_clk slow]
+set wanted [expr {$core_mean - $axi_mean}]
+puts [format "CTS: mean latency at slow before balance: clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
+
+set axi_port [$block findBTerm axi_clk]
+lassign [$axi_port getFirstPinLocation] found port_x port_y
+set root_pins [get_pins -of_objects [get_nets [[$axi_port getNet] getName]]]
+if {[llength $root_pins] != 1} { error "axi_clk drives [llength $root_pins] pins, expected the tree's root buffer alone" }
+set root_pin [get_full_name $root_pins]
+proc root_arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
+set base [root_arrival $root_pin]
+
+# Two buffers give the delay of a stage, and the rest of the chain goes in at once
+proc delay_root {count} {
+  global axi_port port_x port_y dbu stages
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$axi_port getNet] getName] \
+      -buffer_name axi_clk_delay_$stages -net_name axi_clk_delayed_$stages \
+      -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 3.0}]]
+    incr stages
+  }
+  estimate_parasitics -placement
+}
+set stages 0
+delay_root 1
+set added [expr {[root_arrival $root_pin] - $base}]
+delay_root 1
+set step [expr {[root_arrival $root_pin] - $base - $added}]
+if {$step <= 0} { error "an axi_clk delay buffer adds $step ps" }
+set more [expr {int(round(($wanted - [root_arrival $root_pin] + $base) / $step))}]
+if {$more > 0} { delay_root [expr {min($more, 40)}] }
+set added [expr {[root_arrival $root_pin] - $base}]
+puts [format "CTS: %d buffers delay the axi_clk root by %.1f ps of %.1f ps wanted" $stages $added $wanted]
+detailed_placement
+estimate_parasitics -placement
+
+# REPAIR
+# Setup is repaired at the slow corner, hold at both with a margin for routing. Every macro input needs 55 ps
+# of hold, which takes about five plain buffers at the fast corner, so the kit's delay cells are let in.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+report_checks -path_delay min -scenes fast -format end -group_path_count 100000 > $reports/6_cts_hold_before.txt
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $results/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $reports/6_cts.txt w]
+proc note {channel text} {
+  puts $text
+  puts $channel $text
+}
+foreach corner {slow fast} {
+  note $report [format "Mean latency at %s: clk %.1f ps, axi_clk %.1f ps" $corner [mean_latency clk $corner] [mean_latency axi_clk $corner]]
+}
+set arrivals {}
+foreach entry $macro_clocks {
+  set pin [lindex $entry 0]
+  lappend arrivals [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+}
+note $report [format "Macro clock pins, late arrival at slow: %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+note $report [format "Setup at slow: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+note $report [format "Hold: WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} { incr cells }
+}
+note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
+close $report
+report_clock_skew
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/6_cts_setup.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/6_cts_setup_end.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/6_cts_hold.txt

@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $results/7_grt.odb
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# DETAILED ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# MACRO PIN ACCESS
+# Every signal pin of a macro must have an access point, and its net must be routed
+set macro_pins 0
+set blind {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    incr macro_pins
+    if {[llength [$iterm getPrefAccessPoints]] == 0 || [$net getWire] eq "NULL"} {
+      lappend blind "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# ANTENNAS
+# The ASAP7 technology file carries no antenna rules, so this check has nothing to find
+check_antennas -report_file $reports/8_antennas.txt
+
+write_db $results/8_route.odb
+
+# FILL
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# FINAL VIEWS
+# Written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+set report [open $reports/8_route.txt w]
+proc note {channel text} {
+  puts $text
+  puts $channel $text
+}
+note $report [format "Router violations: %d" $violations]
+note $report [format "Macro pins: %d with signal nets, %d without an access point or route" $macro_pins [llength $blind]]
+foreach pin [lrange $blind 0 19] { note $report "  $pin" }
+note $report [format "Setup at slow: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+note $report [format "Hold: WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { incr cells }
+}
+note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/8_route_setup.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_route_setup_end.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/8_route_hold.txt
+
+if {$violations > 0 || [llength $blind] > 0 || ![$block designIsRouted 1]} {
+  error "routing is not clean: $violations violations, [llength $blind] macro pins without access"
+}

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $results/6_cts.odb
+
+set block [ord::get_db_block]
+set start [clock seconds]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL ROUTE
+pin_access
+# The layer table goes to a report of its own; the router writes the overflow markers only where there are some
+set congestion $reports/7_congestion.rpt
+if {[catch {tee -file $reports/7_congestion.txt [list global_route -congestion_report_file $congestion -verbose]} message]} {
+  write_db $results/7_grt_failed.odb
+  error "global route failed: $message (overflow markers in $congestion)"
+}
+
+# REPAIR ON GLOBAL ROUTE PARASITICS
+estimate_parasitics -global_routing
+puts [format "GRT: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+set report [open $reports/7_grt.txt w]
+proc note {channel text} {
+  puts $text
+  puts $channel $text
+}
+note $report [format "Setup at slow: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+note $report [format "Hold: WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} { incr cells }
+}
+note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
+close $report
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/7_grt_setup.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/7_grt_setup_end.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/7_grt_hold.txt
+write_guides $results/7_route.guide
+write_db $results/7_grt.odb
