@@ -14,9 +14,13 @@ assertions:
 - rows are issued and released in ring order
 - no control output and no bit of ``tc_rd_data`` is unknown after reset
 
+All 11 bench runs pass in ``signoff run --only lock,design,bench,mutants``. The same run catches 28 of 30
+mutants in its full set and 18 of 20 in its control set, and mutants 16, 19, 91 and 95 survive. A coverage
+run of the bench outside sign-off reached 100% of lines and branches.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 11 24 26 7
+   :widths: 5 24 10 22 23 16
 
    * - ID
      - Failing case
@@ -32,7 +36,7 @@ assertions:
        tile waits until no request of the previous tile is left to issue.
      - ``test=stream`` (metadata ahead of its tile, tile-link bubbles, back-to-back tiles) on the base
        revision. The same run on the changed revision comes with the change-order ECO, not yet run.
-     - open
+     - passed on the base revision (``test=stream``). The changed revision waits for the ECO (R10).
    * - R2
      - Row *k* needs banks 0, 1, 0, 3 and row *k* + 1 needs 2, 3, 1, 0. A pick that mixes rows grants slot 2
        of both in one cycle. They meet in the crossbar and at the operand write ports, and a segment is lost.
@@ -40,7 +44,7 @@ assertions:
      - Every grant of a pick belongs to the row of the oldest window entry.
      - ``test=conflict`` runs this case. A lost segment shows in the rows that the tensor-core model
        reads.
-     - open
+     - passed (``test=conflict``)
    * - R3
      - A row with all four segments in bank 0 is reported at its first grant. The tensor core reads it six
        cycles later and finds slots missing, and lanes that no segment covers hold stale or unknown data.
@@ -49,7 +53,7 @@ assertions:
        where no segment lands.
      - The three bench assertions, in every run. ``test=conflict`` holds rows with all segments in one
        bank.
-     - open
+     - passed (all 11 bench runs)
    * - R4
      - With one bitmap bit per FP8 element, an FP8 row needs 96 bits of metadata, so the 64-bit link delivers
        two rows in three cycles.
@@ -57,7 +61,7 @@ assertions:
      - One bitmap bit per 16-bit element position, which an FP8 pair shares. A row needs 48 bits in BF16
        and 64 in FP8.
      - ``test=fp8`` reports rows per kcycle beside the BF16 figure of ``test=workload``.
-     - open
+     - passed (``test=fp8``, 1000 rows per kcycle)
    * - R5
      - The goal of 1000 rows per kcycle had no measurement window. Each tile load takes 256 write cycles, and
        link bubbles cost gather cycles, so a whole-run rate misses it.
@@ -66,7 +70,7 @@ assertions:
        resident tile, conflict-free requests and both links free of bubbles. The whole-run rate is printed
        beside it.
      - ``test=workload``, which prints ``FIGURE gather_rows_per_kcycle``.
-     - open
+     - passed (``test=workload``, 1000 rows per kcycle in the window, 658 over the whole run)
    * - R6
      - A core reset alone with 40 rows outstanding refills the credits. The unit then overwrites rows that
        the tensor core has not read, and the tensor core's later ``tc_release`` pulses overflow the count. A
@@ -76,7 +80,7 @@ assertions:
        rows. ``tc_release`` and ``tc_rd_en`` are ignored in reset. Every tile beat carries its row number.
      - ``test=core_reset`` resets the core alone with rows outstanding and a tile half sent, then uses every
        port in the first cycle after reset ends. ``test=axi_reset`` does the same for the AXI domain.
-     - open
+     - passed (``test=core_reset``, ``test=axi_reset``)
    * - R7
      - ``rst_n`` falls 300 ps after an edge while ``smem_tile_valid`` is high. A registered ready with a
        synchronous reset stays high until the next edge, so the beat is accepted and then dropped. The AXI
@@ -86,7 +90,7 @@ assertions:
        reset, and the reset ports are bounded to one core period.
      - ``test=core_reset`` and ``test=axi_reset`` assert each reset at several points within a cycle with
        valid held high. No handshake may complete afterwards.
-     - open
+     - passed (``test=core_reset``, ``test=axi_reset``)
    * - R8
      - A register behind a clock gate whose enable is low in reset (credit count, configuration) never sees
        its synchronous reset and stays unknown.
@@ -94,7 +98,8 @@ assertions:
      - Each ``ogu_clock_gate`` is open while its domain is in reset.
      - The four-state Icarus simulation from all-X (``scripts/fourstate_sim.sh``). Every control output and
        every gated state register must be known after reset.
-     - open
+     - passed (``scripts/fourstate_sim.sh``, 135 checks). It fails on a copy whose clock gate has no
+       reset term.
    * - R9
      - The cell limit of 100,000 would pass a netlist of up to 150,000 cells against the planned 50,000.
      - limit too easy
@@ -102,7 +107,7 @@ assertions:
        limit stays a ceiling at twice the estimate. The count is reported against 50,000, and ``LANES`` is
        set to come nearest it.
      - The cell count of the first synthesis in ``runs/``.
-     - open
+     - passed (run S2 in ``runs/``, 32,784 cells against 50,000 at ``LANES`` = 32)
    * - R10
      - The change order needs the window-full register, which the base revision would optimize away. The
        ready logic would see only the registered reservation and overflow the two-entry buffer. With the
@@ -114,7 +119,8 @@ assertions:
        every cycle. The buffer must never overflow, and a write must land at least every fifth cycle. The
        change-order ECO run on the routed base database (within the frozen table and 300 cells) and the
        same case on the changed revision are not yet run.
-     - open
+     - open: ``test=backpressure`` passes but uses conflict-free requests, so no case yet holds all
+       requests in bank 0 with no credits. The ECO has not been run.
    * - R11
      - A feed with each rail every 80 um in two rows cannot hold 3% at realistic power. Sign-off would also
        add the macro figures to the kit views' placeholder clock energy (1.345 pJ per edge), about 65 mW
@@ -125,7 +131,7 @@ assertions:
        the specification's figure.
      - ``signoff run --only power,ir`` on the first routed database with the workload's activity, at 2% or
        less per rail. Not yet run.
-     - open
+     - open: ``signoff run --only power,ir`` not run, no routed database
    * - R12
      - A fakeram turned by 90 degrees has its pins on a horizontal edge. M4 runs horizontally only and the
        macro's M4 obstruction covers the pin column, so no pin has a clean access point and routing fails.
@@ -134,14 +140,15 @@ assertions:
        around shared channels on either side of a centre that holds the crossbar and the operand banks.
      - The first global and detailed route, with no pin-access error on any macro pin and a clean grid
        check. Not yet run.
-     - open
+     - open: routing has not finished
    * - R13
      - A 12 um gap between operand banks gets no tap cell, so cells placed there break the tap rule.
      - blocks a check
      - Every gap beside a macro is at least 14 um wide or holds a hard placement blockage.
-     - The tap check of ``signoff run --early`` on the placed database, and the CI floorplan check
-       (``scripts/check_floorplan``) for keep-outs.
-     - open
+     - The tap check of ``signoff run --early`` on the placed database, and the keep-out items of the CI
+       floorplan check (``make check-floorplan``).
+     - passed on run P6 (placement check of ``signoff run --early``, keep-out items of
+       ``make check-floorplan``)
 
 These points of the plan were worked through in the same way and found sound:
 

@@ -1,9 +1,10 @@
 Cottonwood-OGU integration notes
 ================================
 
-The unit sits in a strip of 350 x 87.5 um between shared memory on the north and the tensor core on the
-south (the die size is an estimate until RTL freeze, see the Cottonwood-OGU specification, section
-Estimates). Ports, protocols and registers are defined in the interface specification.
+The unit sits in a strip of 362.88 x 90.72 um between shared memory on the north and the tensor core on the
+south. The staging banks fix its height, and the outline is fixed at RTL freeze, which is not yet declared
+(Cottonwood-OGU specification, section Floorplan). Ports, protocols and registers are defined in the
+interface specification.
 
 Clocks
 ------
@@ -110,6 +111,9 @@ input is timed with a ``BUFx2_ASAP7_75t_R`` driving it, and every output with 5 
 In ``shift`` every port is held to 40% of the 10 ns period each way, and ``scan_en`` and ``test_mode`` are 1.
 In ``func`` both are 0.
 
+Scan chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the 80 ``axi_clk`` flops, and chains 1 to 15 hold
+the ``clk`` flops, so the tester clocks both clock ports in shift. The chains invert from stage to stage.
+
 The reset ports have no cycle budget, because a reset is asserted at any time and released through the
 synchronizers. Their paths to the synchronizers and through the reset gates to the handshake outputs are
 bounded to one core period by a maximum delay instead, and they have no hold check.
@@ -117,51 +121,55 @@ bounded to one core period by a maximum delay instead, and they have no hold che
 Pin order
 ---------
 
-Each interface sits over the logic that it feeds. Bit 0 of each bus is at the west end of its group. The
-floorplan script finds the ports by name and sets every pin's exact coordinates and layer.
+Each interface sits over the logic that it feeds. The floorplan script finds the ports by name and spreads
+each group evenly over its span, every pin on its layer's track grid (0.048 um) at the die edge. Bit 0 of
+each bus is at the west end of its group on the north and south edges and at the south end on the west edge.
+Positions are in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 54
+   :widths: 8 8 22 62
 
    * - Edge
-     - Place
-     - Ports
+     - Layer
+     - Span
+     - Ports, west to east or south to north
    * - North
-     - over the centre
-     - ``smem_tile_data[255:0]``, then ``smem_tile_valid``, ``smem_tile_row``, ``smem_tile_ready``, then
-       ``smem_tile_data[511:256]``
+     - M5
+     - 87.2 to 260.7, over the centre
+     - ``smem_tile_valid``, ``smem_tile_row[7:0]``, ``smem_tile_ready``, ``smem_tile_data[511:0]``
    * - North
-     - east end, above the metadata buffers
-     - ``smem_meta_data``, ``smem_meta_valid``, ``smem_meta_ready``
+     - M5
+     - 315.7 to 360.7, over the metadata buffers
+     - ``smem_meta_valid``, ``smem_meta_ready``, ``smem_meta_data[63:0]``
    * - South
-     - under operand banks 0 to 3
-     - ``tc_rd_data[255:0]``, 64 bits under each bank and the channel that it faces
+     - M5
+     - 108.5 to 175.4, under operand banks 0 to 3 and the gap east of them
+     - ``tc_rd_data[255:0]``
    * - South
-     - middle of the edge
-     - ``clk``, ``axi_clk``, ``tc_rd_en``, ``tc_rd_addr``, ``tc_issue_valid``, ``tc_issue_row``,
+     - M5
+     - 175.4 to 187.4, middle of the edge
+     - ``tc_rd_en``, ``tc_rd_addr``, ``clk``, ``axi_clk``, ``tc_issue_valid``, ``tc_issue_row``,
        ``tc_release``, ``tc_online``
    * - South
-     - under operand banks 4 to 7
+     - M5
+     - 187.4 to 239.4, under operand banks 4 to 7
      - ``tc_rd_data[511:256]``
    * - West
-     - north part
-     - ``s_axil_*``
-   * - West
-     - middle
-     - ``rst_n``, ``axi_rst_n``
-   * - West
-     - south part
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - 3.2 to 87.6, from the south
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``axi_rst_n``, then the ``s_axil_aw*``,
+       ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*`` and ``s_axil_r*`` ports in name order, then ``scan_out``
 
-The north edge holds 588 pins, 522 of them over the centre of about 160 um (one every 0.31 um). The south
-edge holds 530 and the west edge 148.
+The north edge holds 588 pins, 522 of them over the centre of 173.5 um (one every 0.33 um). The south edge
+holds 530 and the west edge 148 (one every 0.57 um). The clock ports are at x = 180.9 (``clk``) and 181.9 um
+(``axi_clk``). The supply pins are the block's M9 straps.
 
 Power
 -----
 
 The block runs at 0.7 V on one supply, ``VDD`` and ``VSS``, and draws about 60 mW (86 mA on each rail, an
-estimate until the first routed power run). The chip's upper grid must land on the block's M9 straps. The
-block's IR budget assumes 16 um pads on a 30 um checkerboard over the die, VDD and VSS alternating along
-both axes. The block takes the whole 3% IR-drop limit by itself, so any drop in the chip's grid comes on top
-of it.
+estimate until the first routed power run). The chip's upper grid must land on the block's M9 straps, which
+run north to south with each rail every 10.8 um. The block's IR budget assumes 16 um pads on a 30 um
+checkerboard centred on the die, 12 columns by three rows, VDD and VSS alternating along both axes. The
+block takes the whole 3% IR-drop limit by itself, so any drop in the chip's grid comes on top of it.

@@ -6,9 +6,9 @@ reads it. Shared memory sends the B tile and the A-operand metadata from the nor
 word into segment requests, read the segments from four staging banks, place their 16-bit lanes through a
 crossbar and write the gathered 512-bit row into operand banks, which the tensor core reads from the south.
 
-The block is one flat level, ``ogu``, built in ASAP7 for 1.1 GHz. It holds 14 SRAM macros and about 50,000
-placed cells. Ports, protocols and registers are defined in the interface specification, and this document
-does not repeat them.
+The block is one flat level, ``ogu``, built in ASAP7 for 1.1 GHz. It holds 14 SRAM macros and about 35,000
+placed standard cells before the clock tree. Ports, protocols and registers are defined in the interface
+specification, and this document does not repeat them.
 
 Units
 -----
@@ -50,9 +50,9 @@ Units
 Kit cells stay behind wrappers. ``ogu_sram_128x64``, ``ogu_sram_256x128`` and ``ogu_rf_64x64`` hold the
 macros, ``ogu_clock_gate`` the ICG cell and ``ogu_reset_sync`` the two-flop reset synchronizer.
 
-``LANES`` is planned at 32 lanes of 16 bits. The requirements accept 16 lanes of 32 bits up to 32 lanes of
-16 bits, and we set ``LANES`` after the first synthesis to the value whose placed cell count comes nearest
-50,000. The ports do not depend on it.
+``LANES`` is 32 lanes of 16 bits, the largest value that the requirements allow (they accept 16 lanes of
+32 bits up to 32 lanes of 16 bits). Section Size gives the cell count that follows from it. The ports do not
+depend on ``LANES``.
 
 Data flow and pipeline
 ----------------------
@@ -190,13 +190,14 @@ mean latency of the ``clk`` tree. Macro clock pins hang on the register tree rat
 own, so read and write paths see the same latency as the flops.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and
-released through its own ``ogu_reset_sync``. Every other flop has a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. Every ready and valid output toward a neighbour is ANDed with its domain's
-reset, so it falls when the reset is asserted, without waiting for an edge.
+released through its own ``ogu_reset_sync``. A third ``ogu_reset_sync`` releases ``rst_n`` on ``axi_clk``,
+and its output holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low during a core reset.
+Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every ready and
+valid output toward a neighbour is ANDed with its domain's reset, so it falls when the reset is asserted,
+without waiting for an edge.
 
 - A core reset alone clears all state on ``clk`` (staging and metadata state, queue, window, pipeline,
-  configuration and counters) and refills the credit ring. The AXI slave accepts no request meanwhile,
-  because the registers behind it are in reset.
+  configuration and counters) and refills the credit ring. The AXI slave accepts no request meanwhile.
 - An AXI reset alone clears only the slave's protocol state. Configuration, counters and core traffic go on.
 
 The interface specification, section Resets, gives the behaviour at each port.
@@ -226,8 +227,14 @@ Modes and scan
 
 Each mode holds ``scan_en`` and ``test_mode`` by case analysis.
 
-- Full scan uses 16 chains. A chain holds flops of one clock only, and no chain ends on a synchronizer's first
-  stage. Only the reset synchronizer flops stay out of the chains.
+- Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the ``SDFH`` scan flop of the same
+  drive and threshold. Both have only a ``QN`` output, so the data inverts at every stage of a chain.
+- The six flops of the three reset synchronizers are the only flops without scan. They keep their
+  asynchronous ``DFFASRHQN`` cells and stay out of the chains.
+- Full scan uses 16 chains, and a chain holds flops of one clock only. Chain 0 holds the 80 ``axi_clk``
+  flops. Chains 1 to 15 hold the 5,867 ``clk`` flops, 392 each and 379 in chain 15.
+- The chains are stitched after global placement. Each clock's flops are cut into slices across the block,
+  and each slice is walked in a serpentine of 10.8 um bands.
 - Every clock gate is an ``ogu_clock_gate`` around an ICG cell whose test enable is ``scan_en``, so every
   gated register shifts.
 - Each ``ogu_clock_gate`` is open while its domain is in reset, so that gated registers take their
@@ -237,17 +244,23 @@ Floorplan
 ---------
 
 Utilization is standard-cell area plus macro area over core area, as the placement report counts it. The
-figures that rest on the first synthesis are estimates and stand in the table of section Estimates.
+core edges sit 2.16 um inside the die on every side, which keeps the core on both the row grid (0.27 um) and
+the M4 track grid (0.048 um), so macro pins land on tracks.
 
 - Macro area follows from the kit's sizes, 2 x 16.72 x 21.6 + 4 x 16.72 x 84.0 + 8 x 8.36 x 28.0 = 722 +
   5,618 + 1,873 = 8,213 um².
-- At 48%, the core is (6,000 + 8,213) / 0.48 = 29,610 um².
-- The outline is 4:1. A core margin of about 1.2 um on every side adds about 1,050 um², so the die is
-  sqrt(30,660 / 4) = 87.5 um tall and 350 um wide. The core is then about 347.6 x 85.05 um (315 rows of
-  0.27 um), at 48.1%.
-- An upright staging bank needs a core at least 84.24 um tall (312 rows), which is a die of 86.6 x 346.6 um
-  and a core of about 28,990 um². At 48% that needs 0.48 x 28,990 - 8,213 = 5,700 um² of standard cells.
-  With less, the staging banks set the core height and the utilization falls below 48%.
+- At 48%, the synthesized netlist (4,224 um² of standard cells) needs a core of (4,224 + 8,213) / 0.48 =
+  25,910 um². With a 4:1 die, that core is 78.8 um tall.
+- An upright staging bank is 84.0 um tall and needs a row above it, so the core must be at least 86.16 um
+  tall. The staging banks therefore set the core height at 320 rows (86.40 um).
+- The 4:1 outline then gives a die of 362.88 x 90.72 um and a core of 358.56 x 86.40 um (30,980 um²).
+- Utilization is 40.15% on the synthesized netlist and 43% on the placed design (scan flops, port and repair
+  buffers, taps and end caps included).
+
+The specification's 48% is not met, and the miss stands open in ``signoff/pending`` with this reason. At
+this core size, 48% would need about 6,660 um² of standard cells. A narrower core with wider west and east
+margins would reach 48% on paper, but the die area is the same whichever way the spare area is placed,
+because the banks fix the die height and the 4:1 outline its width.
 
 Macro placement follows the data flow. The staging banks stand in two pairs, each pair facing one shared
 channel, on either side of a centre that holds the crossbar and the operand banks. So no 512-bit bus runs
@@ -261,42 +274,54 @@ along the strip, and only staging traffic and a little control cross a staging b
      - Width (um)
      - Contents
    * - West end
-     - 30
+     - 30.00
      - AXI slave and its registers, west pins
    * - Staging pair A
-     - 55
+     - 55.04
      - bank 0 (MY, pins east), channel A of 21.6 um, bank 1 (R0, pins west)
    * - Centre
-     - about 160
+     - 173.48
      - tile input buffer and swizzle under the tile pins, schedule builder and bank select, configuration
-       registers and counters, crossbar, transport registers, operand banks along the south edge,
-       tensor-core port registers above the south pins
+       registers and counters, crossbar, transport registers, operand banks, read-port registers above the
+       south pins
    * - Staging pair B
-     - 55
+     - 55.04
      - bank 2 (MY, pins east), channel B of 21.6 um, bank 3 (R0, pins west)
    * - East end
-     - about 48
-     - both metadata buffers stacked upright (R0, pins west) in the south-east corner of the core, decoder
-       beside them, metadata input register and pins above them
+     - 45.00
+     - both metadata buffers stacked upright (R0, pins west) against the east core edge, decoder in the
+       28.3 um west of them, metadata pins above them
 
 The centre takes whatever the other regions leave of the core width.
 
-- Staging banks sit flush with the south core edge. The 1 um left above each of them holds a hard placement
-  blockage.
-- The operand banks stand in four back-to-back mirrored pairs (R0 with pins west, then MY with pins east),
-  flush with the south core edge. The three channels between pairs are 16 um wide, so the row is
-  4 x 16.72 + 3 x 16 = 114.9 um long. Centred in the centre region, it leaves about 22 um at either end.
-- Every gap beside a macro is at least 14 um wide or holds a hard placement blockage, because the tap
-  insertion leaves rows under 14 um without a tap cell.
-- Every pin edge keeps room for about five hold buffers on each macro input, because every macro input needs
-  55 ps of hold.
-- ``ogu_bank_select`` is placed as one group beside the schedule builder. A partial placement blockage of
-  40% over about 150 um² around it keeps 90 um² free, room for the change order's 80 gates and three flops
-  and for moving up to 300 cells (about 36 um²).
+- Staging banks and metadata buffers sit on the south core edge. Each staging bank leaves a strip of 2.4 um
+  under the north core edge.
+- The operand banks stand in four back-to-back pairs (bank 2\ *p* in R0 with pins west, bank 2\ *p* + 1 in MY
+  with pins east), 15.12 um above the south core edge. The strip below them is left for the read-port
+  registers over the south pins. The five gaps (at both ends of the centre and between pairs) are (173.48 - 8 x
+  8.36) / 5 = 21.32 um each, to the nearest site, so the row runs from x = 108.54 to 239.36 um.
+- A gap under 14 um between a macro and the core edge holds a hard placement blockage, and its rows are
+  removed, because the tap insertion leaves rows under 14 um without a tap cell. Only the four 2.4 um strips
+  above the staging banks need one. Every gap between two macros is about 21.3 um wide or more.
+- Taps stand every 25 um along the rows, and rows stop 2 um short of every macro edge.
+- The 512 staging read registers are held 2.5 um outside their bank's pin edge, on the row of the pin that
+  feeds them, through global placement, and are then freed for legalization and repair. Otherwise the placer
+  pulls them into the centre beside the crossbar, and the 240 ps macro read shares its cycle with 100 to
+  170 um of wire.
+- Both flops of the core reset synchronizer are held at the middle of the south edge (x = 181.44 um, 5.4 um
+  above the core edge) through global placement. Its output gates all 520 south outputs, which have 427 ps
+  after their 455 ps output delay, and beside the west reset pin its buffer tree took 360 ps (run P5). The
+  wire from ``rst_n`` keeps its bound of one core period.
+- ``ogu_bank_select`` is kept as its own module in synthesis (83 cells). After global placement an EXCLUSIVE
+  region of 10.8 x 5.4 um is drawn around the place where the placer put its cells, and detailed placement
+  keeps them inside it. In run P6 the region lies 26.9 um from the centre of the schedule builder, whose
+  pick loop reads the reservation. About four fifths of the region stays free for the change order's 80
+  gates and three flops. A region given to global placement itself made the placer diverge.
 
-Each staging bank is a wall 84 um tall that only M5 to M7 cross, and M6 is the only horizontal layer over it.
-At a pitch of 0.064 um, M6 has 1,312 tracks over 84 um. The M6 straps take 12 of every 135 tracks, which
-leaves about 1,195 for signals.
+Each staging bank is a wall 84 um tall that only M5 to M7 cross, and M6 is the only horizontal signal layer
+over it. At a pitch of 0.064 um, M6 has 1,312 tracks over 84 um. The M6 straps take 12 of every 135 tracks,
+which leaves about 1,195 for signals. The crossing counts below are estimates, since routing has not
+finished.
 
 .. list-table::
    :header-rows: 1
@@ -322,15 +347,17 @@ leaves about 1,195 for signals.
 Staging traffic alone (256 bits of write data, 256 of read data and about 30 controls) takes 45% of a wall.
 Every wall stays below the global-route limit of 85%.
 
-Each staging channel holds 256 read-data flops and the hold buffers of 276 macro inputs, about 200 um² in
-1,810 um². The rest is routing room for the 534 macro pins that face it.
+Each staging channel (21.6 x 84 um, 1,814 um²) holds the 256 read registers of its pair and the hold buffers
+of 276 macro inputs, about 200 um². The rest is routing room for the 534 macro pins that face it.
 
-Pins lie over the logic that they feed. The tile link sits on the north edge over the centre and the
-metadata link at its east end. ``tc_rd_data`` and the scoreboard pins sit on the south edge under the
-operand banks, with both clock ports at the middle of that edge. AXI4-Lite, resets and test ports sit on
-the west edge. The Cottonwood-OGU integration notes, section Pin order, give the order.
+Pins sit on the die edge over the logic that they feed, on their layer's track grid. North and south pins
+are on M5, west pins on M4. The tile link spreads over the centre and the metadata link over the east end.
+``tc_rd_data`` spreads under the operand banks, with both clock ports, the read address and the scoreboard
+pins in 12 um at the middle of the south edge. All 148 west pins spread evenly over the core height, scan
+inputs and resets to the south, the AXI4-Lite ports in the middle and the scan outputs to the north. The
+Cottonwood-OGU integration notes, section Pin order, give the order and spans.
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+Signals route on M2 to M7, since M1 holds the cells' own pins. M8 and M9 carry power only.
 
 Power
 -----
@@ -377,17 +404,18 @@ The IR-drop limit is 3% per rail, 21 mV at 0.7 V. The block is one level and tak
 for 2% (14 mV).
 
 Sign-off feeds each rail where the chip's upper grid lands on the block's M9 straps. We take 16 um pads on a
-30 um checkerboard, VDD and VSS alternating along both axes, centred on the die. On 350 x 87.5 um that is 12
-columns at x = 10 + 30\ *i* and three rows at y = 13.75 + 30\ *j* um, VDD where *i* + *j* is even. Each rail
-then has 18 pads, about 4.8 mA each. The feed points lie on the straps of the pad's rail under each pad.
+30 um checkerboard centred on the die, VDD and VSS alternating along both axes. On 362.88 x 90.72 um that is
+12 columns at x = 16.44 + 30\ *i* and three rows at y = 15.36 + 30\ *j* um, VDD where *i* + *j* is even.
+Each rail then has 18 pads, about 4.8 mA each. ``scripts/power_sources.py`` writes the feed points from the
+routed database, five along each strap of the pad's rail under each pad.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 18 38
+   :widths: 14 14 22 16 34
 
    * - Layer
      - Direction
-     - Width (um)
+     - Width and spacing (um)
      - Pitch per rail (um)
      - Connects
    * - M1, M2
@@ -397,58 +425,48 @@ then has 18 pads, about 4.8 mA each. The feed points lie on the straps of the pa
      - rails on every row edge, M1 to M2 along the rail
    * - M5
      - vertical
-     - 0.12
+     - 0.12, 0.072
      - 4.32
      - down to the M2 rails, up to M6
    * - M6
      - horizontal
-     - 0.288
+     - 0.288, 0.096
      - 8.64
-     - up to M9 at every crossing of the same rail
+     - up to M7
+   * - M7
+     - vertical
+     - 0.544, 0.096
+     - 21.6
+     - up to M8
    * - M8
      - horizontal
-     - 1.6
-     - 7.5
-     - M9 at every crossing of the same rail
+     - 1.6, 0.4
+     - 10.8
+     - up to M9
    * - M9
      - vertical
-     - 1.6
-     - 7.5
-     - feed points, two straps of each rail under every pad
-   * - Macro grids
+     - 1.6, 0.4
+     - 10.8
+     - block supply pins and feed points
+   * - Macro grid
      - vertical (M5)
-     - 0.12
+     - 0.12, 0.072
      - 2.16
-     - M5 straps over each macro, tied to its M4 supply stripes and to the M6 straps
+     - M5 straps over each macro, tied to its M4 supply stripes and to the M6 straps above
 
-The M5 and M6 pitches are twice the kit's stock grid, to leave M5 free for the north-south buses and M6 for
-the walls. Each takes about 9% of its layer's tracks. A hand estimate at the mean load (2.8 uA/um² per rail)
-puts these pitches well inside the target.
+- The M7 straps only join M6 to M8. Signals may still use M7 between them.
+- The default via arrays from M6 to M7 and from M8 to M9 break the cut spacing rules, so those vias use a cut
+  pitch of 0.078 um and 0.114 um.
+- Every macro has its supplies as M4 stripes across its width. The macro grid has M5 only and ties into the
+  core's M6 straps, which pass over the macros, because a macro grid with M6 of its own left pieces of M6
+  unconnected.
+- The M8 and M9 pitch keeps at least one strap of each rail under every 16 um pad.
+- The kit's stock grid has M5 and M6 at 5.4 um. Our M6 pitch is wider to leave tracks for the walls, and
+  the straps take about 9% of the tracks of M5 and of M6.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25
-
-   * - Part of the path
-     - Drop (mV, estimate)
-   * - M8 and M9 mesh from the pads (about 1.7 ohm per square, 1,800 um² per pad)
-     - 1.0
-   * - M6 to M9 via stacks (about 180 uA through about 6 ohm each)
-     - 1.1
-   * - M6 straps
-     - 0.2
-   * - M5 straps
-     - 0.4
-   * - M2 to M5 via stacks
-     - 0.3
-   * - M1 and M2 rails
-     - 0.1
-   * - Total at the mean load
-     - 3.1
-
-Under the operand banks the load is about four times the mean. The local parts of the path (2.1 mV) then grow
-to about 8.5 mV, and the total to about 10 mV, still inside the 14 mV target. The sign-off IR run on the
-routed database replaces these figures.
+The grid check after the power grid stage finds every VDD and VSS shape connected. The platform gives M8
+and M9 no resistance, so the flow sets one for the IR analysis. No IR analysis has been run on this grid
+yet, and the sign-off IR run on the routed database will give the drop.
 
 Timing
 ------
@@ -460,7 +478,7 @@ Sign-off times the slow corner (SS, 0.63 V, 100 C) for setup and hold, and the f
 - Minimum port delays are zero. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF.
 - Port budgets count from the mean clock arrival at the registers. We hold every register on a port path
   within 30 ps of that mean.
-- Vt mix is LVT first, with SLVT only where repair needs it and below 25% of cells.
+- Vt mix is LVT first, with RVT and SLVT allowed and SLVT below 25% of cells.
 - Every port and every macro output is registered at its own edge. The long wires (staging channels to the
   centre and back) each have a cycle of their own.
 
@@ -563,43 +581,102 @@ integration notes, section Port timing).
 Hold needs the most care at the macros (55 ps) and at the ports, whose minimum delay is zero. Hold repair
 puts its buffers beside the capturing pins, at both corners.
 
-Estimates
----------
+Placed timing
+~~~~~~~~~~~~~
 
-These figures rest on the plan, not on a netlist. The trial netlist's figures replace them, and the outline
-is fixed at RTL freeze.
+Run P6 placed the current netlist (slow corner, the derates above, ideal clocks, before the clock tree and
+hold repair). The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair, and time
+its tree of about 6,000 loads at the 909 ps core period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 26 30
+   :widths: 44 14 14 28
+
+   * - Constraints
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoints
+   * - flow (``scan_en`` free)
+     - -6.7
+     - -503.8
+     - every failing path ends on the ``SE`` pin of a scan flop
+   * - ``func`` (``scan_en`` and ``test_mode`` at 0)
+     - +0.9
+     - 0
+     - see below
+
+Sign-off times the ``scan_en`` tree only in ``shift``, where its port budget is 4,000 ps of the 10 ns
+period. The tightest functional paths are these:
+
+- ``u_ctrl.gen_counter[*].count_q[30]`` and ``[31]`` (+0.9 ps), the 32-bit increment of each performance
+  counter in one cycle
+- ``u_sched.read_select[*]`` (+1.1 ps), the rotation of the queue's head pointer after the pick and refill
+- ``u_sched.queue_count[*]`` (+3.4 ps, -11.7 ps in run P5), the queue occupancy update behind the pick, 17
+  levels from the bank reservation through the grants and the window refill
+
+Paths through a macro rest on its typical-only view and are estimates. The last two paths above belong to
+the pick loop, which takes nearly the whole cycle rather than the 600 ps planned above. The ``rst_n`` bound
+has 761.6 ps of slack to the core reset synchronizer. Hold at the fast corner is -32.1 ps with ideal clocks,
+and hold repair follows the clock tree.
+
+Size
+----
+
+``LANES`` is 32, the largest value that the requirements allow, so the design cannot come nearer the first
+estimate of 50,000 placed cells. The datapath is mostly registers and 2:1 or 4:1 selection, which ASAP7 maps
+into few cells. The 32 x 32 crossbar of 16-bit lanes takes about 14,000 cells rather than the 25,000 or so
+that the estimate implied, so the design stays near 35,000 cells before the clock tree. Nothing is added to
+reach the estimate.
+
+The figures below are from the synthesis of the current RTL (run S3) and its placement (run P6). The first
+synthesis (run S2), on the RTL before a change to ``ogu_meta``, gave 32,784 standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
 
    * - Figure
      - Value
-     - Basis
+     - Source
    * - ``LANES``
      - 32
-     - planned
-   * - Placed standard cells
-     - 50,000
-     - estimate
-   * - Mean cell area
-     - 0.12 um²
-     - estimate
+     - RTL
+   * - Standard cells
+     - 32,994, and 14 macros
+     - synthesis
+   * - Standard cells without buffers and ties
+     - 29,967
+     - synthesis
+   * - Flops
+     - 5,953, six of them in reset synchronizers
+     - synthesis
+   * - Clock gates
+     - 51
+     - synthesis
    * - Standard-cell area
-     - 6,000 um²
-     - estimate
+     - 4,224 um²
+     - synthesis
    * - Macro area
      - 8,213 um²
-     - kit sizes, fixed
-   * - Core area at 48%
-     - about 29,600 um²
-     - estimate
+     - kit sizes
+   * - Placed standard cells
+     - 34,871
+     - placement
+   * - Taps and end caps
+     - 5,010
+     - placement
+   * - SLVT share of placed cells
+     - 0.5%
+     - placement
+   * - Design area (cells, taps and macros)
+     - 13,321 um², 43% of the core
+     - placement
    * - Core
-     - about 347.6 x 85.05 um
-     - estimate
+     - 358.56 x 86.40 um
+     - floorplan
    * - Die
-     - about 350 x 87.5 um
-     - estimate
+     - 362.88 x 90.72 um
+     - floorplan
    * - Standard-cell power
      - about 25 mW
      - estimate
@@ -607,7 +684,7 @@ is fixed at RTL freeze.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared.
+RTL freeze is not yet declared, so the outline and utilization above are not yet fixed.
 
 Change order 1
 --------------
