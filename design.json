@@ -64,7 +64,8 @@
       "+test=axi_reset",
       "+test=swizzle",
       "+test=random +case=random1 +seed=1",
-      "+test=random +case=random2 +seed=2"
+      "+test=random +case=random2 +seed=2",
+      "+test=write_priority"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,6 +67,12 @@ def one_bank(rng, tile_rows, bank):
     return word_with_banks(rng, model.FP8, tile_rows, [bank] * 4, random_bitmap(rng, 0.5))
 
 
+def one_bank_between(rng, low, high, bank):
+    """FP8 word with every slot in one bank and every coordinate in low to high - 1."""
+    coords = [rng.choice(range(low + (bank - slot - low) % 4, high, 4)) for slot in range(4)]
+    return model.encode(random_bitmap(rng, 0.5), coords, model.FP8)
+
+
 def zero_row(rng, fmt, tile_rows):
     coords = [random_row(rng, tile_rows) for _ in range(4)]
     if fmt == model.BF16:
@@ -187,6 +193,17 @@ def make_groups(name, rng):
     elif name == "backpressure":
         for _ in range(4):
             add(bf16, model.LINEAR, 64, [conflict_free(rng, bf16, 64, 0.5, 0.1) for _ in range(96)])
+    elif name == "write_priority":
+        # window filled from rows already written, later rows from beats sent while it is full
+        words = [one_bank_between(rng, 0, 16, 0) for _ in range(68)]
+        words += [one_bank_between(rng, 16, 256, 0) for _ in range(60)]
+        add(fp8, model.ROTATE, 256, words)
+        add(fp8, model.XOR, 256, [word_with_banks(rng, fp8, 8, [0, 1, 0, 3], random_bitmap(rng, 0.6))
+                                  for _ in range(24)])
+        # after the core reset, the first row's second K-block waits for tile row 9
+        words = [model.encode(random_bitmap(rng, 0.5), [0, 0, 9, 9], bf16)]
+        words += [any_word(rng, bf16, 16) for _ in range(15)]
+        add(bf16, model.LINEAR, 16, words, phase=1)
     elif name == "axi":
         for _ in range(3):
             add(bf16, model.LINEAR, 16, [any_word(rng, bf16, 16) for _ in range(20)])
@@ -226,7 +243,7 @@ def make_groups(name, rng):
 
 
 CASES = ["workload", "fp8", "conflict", "stream", "backpressure", "axi", "core_reset", "axi_reset",
-         "swizzle", "random1", "random2"]
+         "swizzle", "random1", "random2", "write_priority"]
 
 
 def write_hex(path, values, digits):

@@ -328,6 +328,8 @@ module ogu_tb;
   bit probe_reads = 0;
   bit early_config = 0;
   bit extra_release = 0;
+  int tile_stop_row = FOREVER;  // no beat from this row on
+  bit tile_gap = 0;             // leave the tile link idle for one cycle
 
   // counts since the last counter clear
   int count_rows = 0;
@@ -343,6 +345,13 @@ module ogu_tb;
   int window_rows [MAX_GROUPS] = '{default: 0};
   int meta_stall_cycles = 0;
   int tile_stall_cycles = 0;
+
+  // tile link while watched
+  bit watch_tile = 0;
+  int watch_offered = 0;
+  int watch_taken = 0;
+  int watch_gap = 0;
+  int watch_longest_gap = 0;
 
   // tensor-core reads, indexed by cycle modulo HISTORY
   bit plan_valid [HISTORY] = '{default: 0};
@@ -523,6 +532,12 @@ module ogu_tb;
       end else begin
         tile_wait = 0;
       end
+      if (watch_tile && smem_tile_valid) begin
+        watch_offered++;
+        watch_gap = tile_fire ? 0 : watch_gap + 1;
+        if (tile_fire) watch_taken++;
+        if (watch_gap > watch_longest_gap) watch_longest_gap = watch_gap;
+      end
       if (tile_wait >= 16 && !(tile_group > phase_first_group && tile_row <= 2
                                && cycle - group_done_cycle[tile_group - 1] < 16)) begin
         fail("tile link held off for 16 cycles with no tile row 0 waiting");
@@ -589,7 +604,11 @@ module ogu_tb;
   task automatic present_tile();
     int group;
     if (tile_pending) return;
-    if (tile_group >= phase_end_group || cycle < tile_pause_until) return;
+    if (tile_group >= phase_end_group || cycle < tile_pause_until || tile_row >= tile_stop_row) return;
+    if (tile_gap) begin
+      tile_gap = 0;
+      return;
+    end
     group = tile_group;
     if (tile_row == 0 && (!config_ready[group] || group > tile_gate_group)) return;
     if (bad_beat_percent > 0 && chance(bad_beat_percent)) begin

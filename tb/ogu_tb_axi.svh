@@ -20,6 +20,7 @@
   bit write_busy = 0;
   bit read_busy = 0;
   int ar_cycle = 0;
+  int beats_at_ar = 0;
   int rows_at_aw = 0;
   int rows_at_b = 0;
 
@@ -74,6 +75,7 @@
         if (read_taken) fail("second read address taken before the data");
         read_taken = 1;
         ar_cycle = cycle;
+        beats_at_ar = count_written;
       end
       if (b_fire) begin
         last_bresp = s_axil_bresp;

@@ -239,6 +239,125 @@
     expect_range(CREDIT_STALL_ADDR, 150, cycle, "CREDIT_STALL_CYCLES");
   endtask
 
+  // Every request in staging bank 0, the window full without credits and a tile beat offered in
+  // every cycle, then the same link load against rows whose last request is granted first.
+  task automatic test_write_priority();
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    logic [31:0] written;
+    logic [31:0] written_before;
+    int full_start;
+    int stall_start;
+    int written_cycle;
+    int rows_before;
+    bit issued_last;
+    bit held;
+    int second;
+    second = phase_first_group + 1;
+    release_percent = 100;
+    release_hold = 1;
+    tile_stop_row = 16;
+    meta_gate_group = phase_first_group;
+    tile_gate_group = phase_first_group;
+    fork
+      prepare_groups(0);
+    join_none
+
+    // no credits, so the oldest row holds the whole window
+    `WAIT_CYCLES_UNTIL(issued == RING, 3000, "credit ring not used up")
+    repeat (40) @(posedge clk);
+    if (issued != RING) fail($sformatf("%0d rows issued with no release, expected %0d", issued, RING));
+    expect_register(STATUS_ADDR, 32'h0000_7F00, 32'h0000_0000, "STATUS credits with the window full");
+    read_register(WINDOW_FULL_ADDR, full_before);
+    full_start = ar_cycle;
+    read_register(CREDIT_STALL_ADDR, stall_before);
+    stall_start = ar_cycle;
+
+    // a beat offered in every cycle while the window stays full
+    watch_tile = 1;
+    tile_stop_row = FOREVER;
+    written_before = 0;
+    written_cycle = cycle;
+    while (tile_group == phase_first_group) begin
+      read_register(BEATS_WRITTEN_ADDR, written);
+      if (tile_group != phase_first_group) break;
+      if (int'(written) < beats_at_ar - 6 || int'(written) > count_written)
+        fail($sformatf("BEATS_WRITTEN %0d with %0d beats taken, the buffer holds at most two", written, beats_at_ar));
+      if (written_before != 0 && int'(written - written_before) < (ar_cycle - written_cycle) / 5 - 1)
+        fail($sformatf("%0d beats written in %0d cycles with beats waiting", written - written_before,
+                       ar_cycle - written_cycle));
+      written_before = written;
+      written_cycle = ar_cycle;
+    end
+    watch_tile = 0;
+    repeat (10) @(posedge clk);
+    read_register(WINDOW_FULL_ADDR, full_after);
+    read_register(CREDIT_STALL_ADDR, stall_after);
+    $display("tile link with the window full: %0d beats taken in %0d cycles offered, longest wait %0d cycles",
+             watch_taken, watch_offered, watch_longest_gap);
+    if (watch_longest_gap > 4) fail($sformatf("a tile beat waited %0d cycles for the link", watch_longest_gap));
+    if (watch_taken < 200) fail("too few beats sent with the window full");
+    if (int'(full_after - full_before) < ar_cycle - full_start - 8)
+      fail($sformatf("WINDOW_FULL_CYCLES grew by %0d in %0d cycles", full_after - full_before, ar_cycle - full_start));
+    if (int'(stall_after - stall_before) < ar_cycle - stall_start - 8)
+      fail($sformatf("CREDIT_STALL_CYCLES grew by %0d in %0d cycles", stall_after - stall_before, ar_cycle - stall_start));
+    if (issued != RING) fail("a row issued without a credit");
+    expect_register(BEATS_WRITTEN_ADDR, '1, count_written, "BEATS_WRITTEN after the beats sent with the window full");
+    expect_register(BEATS_DROPPED_ADDR, '1, 0, "BEATS_DROPPED after the beats sent with the window full");
+
+    // the rows gathered from the beats sent while the window was full
+    release_hold = 0;
+    `WAIT_CYCLES_UNTIL(group_issued(phase_first_group) && release_due == 0 && released == issued, 3000,
+                       "first tile not gathered")
+    repeat (8) @(posedge clk);
+    end_checks();
+
+    // Banks 0, 1, 0 and 3 in every row. A one-cycle gap in the beats gives the pick one cycle, so
+    // the rows alternate between a pick that grants slots 0, 1 and 3 and one that grants slot 2
+    // and issues the row.
+    `WAIT_CYCLES_UNTIL(config_ready[second] && tile_group == second, 2000, "second tile not configured")
+    tile_stop_row = 8;
+    tile_gate_group = second;
+    `WAIT_CYCLES_UNTIL(tile_row == 8, 200, "rows 0 to 7 of the second tile not sent")
+    repeat (8) @(posedge clk);
+    tile_stop_row = FOREVER;
+    repeat (4) @(posedge clk);
+    meta_gate_group = second;
+    rows_before = issued;
+    `WAIT_CYCLES_UNTIL(meta_index >= group_first_word[second] + 8, 200, "metadata of the second tile not taken")
+    repeat (20) @(posedge clk);
+    if (issued != rows_before) fail("a row issued while a tile beat waited in every cycle");
+    issued_last = 0;
+    held = 0;
+    for (int tries = 0; tries < 12 && !held && tile_group == second; tries++) begin
+      rows_before = issued;
+      tile_gap = 1;
+      repeat (8) @(posedge clk);
+      held = issued_last && issued == rows_before && tile_group == second;
+      issued_last = issued > rows_before;
+    end
+    if (!held) fail("no row was left waiting for slot 2 after its slots 0, 1 and 3");
+
+    // core reset with slot 2 waiting, then a first row whose slots 2 and 3 wait for tile row 9
+    core_reset(0.5, 6, 0, 0);
+    config_defaults();
+    release_hold = 0;
+    tile_stop_row = 1;
+    meta_gate_group = FOREVER;
+    tile_gate_group = FOREVER;
+    fork
+      prepare_groups(1);
+    join_none
+    `WAIT_CYCLES_UNTIL(meta_index > phase_first_word && tile_row >= 1, 2000, "first row after the reset not sent")
+    repeat (30) @(posedge clk);
+    if (issued != 0) fail("the first row after the reset issued before tile row 9 was written");
+    tile_stop_row = FOREVER;
+    wait_phase(4000);
+    end_checks();
+  endtask
+
   // Registers, strobes, responses, channel orders and counters.
   task automatic test_axi();
     logic [31:0] data;
@@ -631,6 +750,7 @@
       "conflict": test_conflict();
       "stream": test_stream();
       "backpressure": test_backpressure();
+      "write_priority": test_write_priority();
       "axi": test_axi();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
