@@ -14,8 +14,10 @@ assertions:
 - rows are issued and released in ring order
 - no control output and no bit of ``tc_rd_data`` is unknown after reset
 
-All 11 bench runs pass in ``signoff run --only lock,design,bench,mutants``. The same run catches 28 of 30
-mutants in its full set and 18 of 20 in its control set, and mutants 16, 19, 91 and 95 survive. A coverage
+All 12 bench runs pass in ``signoff run --only lock,design,bench,mutants``. The same run catches 28 of 30
+mutants in its full set and 19 of 20 in its control set. Mutants 16, 19 and 95 survive: two add staging or
+metadata reads whose data no output uses, and one changes the bitmap of a window slot that never holds a
+request of that slot number, since a row's requests enter the window in slot order. A coverage
 run of the bench outside sign-off reached 100% of lines and branches.
 
 .. list-table::
@@ -53,7 +55,7 @@ run of the bench outside sign-off reached 100% of lines and branches.
        where no segment lands.
      - The three bench assertions, in every run. ``test=conflict`` holds rows with all segments in one
        bank.
-     - passed (all 11 bench runs)
+     - passed (all 12 bench runs)
    * - R4
      - With one bitmap bit per FP8 element, an FP8 row needs 96 bits of metadata, so the 64-bit link delivers
        two rows in three cycles.
@@ -115,12 +117,12 @@ run of the bench outside sign-off reached 100% of lines and branches.
      - risk to the change order
      - The ``WINDOW_FULL_CYCLES`` counter keeps the register. The tile pop and ready logic read the
        bank-select decision. The counter counts cycles reserved for reads while a write waits.
-     - ``test=backpressure`` on the base revision, with all requests in bank 0, no credits and a tile beat
-       every cycle. The buffer must never overflow, and a write must land at least every fifth cycle. The
+     - ``test=write_priority`` on the base revision, with all requests in bank 0, no credits and a tile beat
+       every cycle. No beat may be lost, and a write must land at least every fifth cycle. The
        change-order ECO run on the routed base database (within the frozen table and 300 cells) and the
        same case on the changed revision are not yet run.
-     - open: ``test=backpressure`` passes but uses conflict-free requests, so no case yet holds all
-       requests in bank 0 with no credits. The ECO has not been run.
+     - open: ``test=write_priority`` passes on the base revision (240 beats taken in 240 cycles, none
+       dropped). The ECO has not been run.
    * - R11
      - A feed with each rail every 80 um in two rows cannot hold 3% at realistic power. Sign-off would also
        add the macro figures to the kit views' placeholder clock energy (1.345 pJ per edge), about 65 mW

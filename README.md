@@ -17,7 +17,7 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**. No whole `signoff run` has been made yet.
 
-- Closed: RTL at full size with `LANES` = 32, reference model, bench (11 runs, all passing), mutants,
+- Closed: RTL at full size with `LANES` = 32, reference model, bench (12 runs, all passing), mutants,
   four-state reset check, sign-off constraints for `func` and `shift`, and the flow through placement with
   scan flops, 16 chains and clock gates. Placed timing meets the trial criterion (WNS of -45 ps or better).
 - Open: floorplan utilization (40.15% against 48%, listed in `signoff/pending`, see runs/p6_floorplan.rst),
@@ -29,7 +29,7 @@ The design is **not signed off**. No whole `signoff run` has been made yet.
 |---|---|---|---|
 | Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run) | bench `test=workload`, CI run at 6801d84 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, CI run at 6801d84 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `make test`, CI run at 6801d84 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make test`, 21cf27f |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
 | Cells | about 50,000 (estimate) | 32,994 synthesized, 34,871 placed | S3 and P6 (repeated by the CI run at 6801d84) |
 | Setup at SS, placed, 909 ps | WNS -45 ps or better | -6.7 ps (flow SDC), +0.9 ps (func) | P6 (repeated by the CI run at 6801d84) |
