@@ -219,7 +219,9 @@ module ogu_ctrl (
   assign cfg_meta_rows_m1 = meta_rows_m1_q;
 
   // COUNTERS
-  // Order follows the register map from ROWS_ISSUED upwards
+  // Order follows the register map from ROWS_ISSUED upwards. Each counter is two 16-bit halves, and the
+  // upper half steps on a registered flag that the lower half is all ones, so the 32-bit value is exact
+  // at every edge without a 32-bit carry in one cycle.
   wire [COUNTERS-1:0] count_event = {count_meta_words, count_credit_stall, count_window_full, count_conflict,
                                      count_beats_dropped, count_beats_written, count_rows_issued};
   wire [31:0] counter_value [0:COUNTERS-1];
@@ -228,12 +230,18 @@ module ogu_ctrl (
   generate
     for (index = 0; index < COUNTERS; index = index + 1) begin : gen_counter
       reg [31:0] count_q;
+      reg        low_full;                 // count_q[15:0] is all ones
 
       always @(posedge clk) begin
         if (core_rst | counter_clear) begin
           count_q <= 32'd0;
+          low_full <= 1'b0;
         end else if (count_event[index]) begin
-          count_q <= count_q + 32'd1;
+          count_q[15:0] <= count_q[15:0] + 16'd1;
+          low_full <= count_q[15:0] == 16'hFFFE;
+          if (low_full) begin
+            count_q[31:16] <= count_q[31:16] + 16'd1;
+          end
         end
       end
 

@@ -171,6 +171,20 @@ module ogu_meta (
     end
   end
 
+  // BUFFER WRITE DATA
+  // The buffers take their write data from a register loaded with the next link head, so that nothing
+  // but the hold buffers lies between a register and the macro data pins. Both candidates for the next
+  // head come from registers, and fill, which settles late, only picks one.
+  wire [63:0] input_word_next = accept ? smem_meta_data : input_word;
+  wire [63:0] head_kept = head_valid ? head_word : input_word_next;
+  wire [63:0] head_after_fill = (fifo_count == 2'd2) ? (fifo_read ? fifo_flat[63:0] : fifo_flat[135:72]) :
+                                ((fifo_count == 2'd1) & input_valid) ? input_word : input_word_next;
+  reg  [63:0] write_word;
+
+  always @(posedge clk) begin
+    write_word <= fill ? head_after_fill : head_kept;
+  end
+
   // BUFFER ARBITRATION
   reg  [7:0] written [0:1];
   reg        decode_tile;
@@ -226,7 +240,7 @@ module ogu_meta (
         .ce    (enable),
         .we    (write),
         .addr  (write ? head_index : decode_index),
-        .wdata (head_word),
+        .wdata (write_word),
         .rdata (buffer_data[b])
       );
     end
@@ -235,6 +249,7 @@ module ogu_meta (
   // READ PIPELINE
   wire       stage1_gclk;
   wire       stage2_gclk;
+  reg        stage1_load;                  // a word can be at the link head
   reg        stage1_bypass;
   reg        stage1_tile;
   reg        stage1_tile_last;
@@ -243,9 +258,11 @@ module ogu_meta (
   reg        stage2_tile_last;
   reg [63:0] word;
 
+  // The stage 1 word is used only after a bypass, so its gate opens on a registered superset of bypass
+  // rather than on bypass itself, which arrives too late for the gate.
   ogu_clock_gate u_stage1_gate (
     .clk     (clk),
-    .enable  (bypass),
+    .enable  (stage1_load),
     .reset   (core_rst),
     .scan_en (scan_en),
     .gclk    (stage1_gclk)
@@ -277,9 +294,11 @@ module ogu_meta (
 
   always @(posedge clk) begin
     if (core_rst) begin
+      stage1_load <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
+      stage1_load <= accept | head_valid;
       stage1_valid <= issue;
       stage2_valid <= stage1_valid;
     end

@@ -197,11 +197,12 @@ module ogu_sched (
   reg [3:0]       remaining;
   reg [2:0]       rank [0:3];
   reg [2:0]       remaining_count;
-  reg [2:0]       taken;
   reg [WIDTH-1:0] next_entry [0:3];
   reg [3:0]       next_bank [0:3];
   reg [3:0]       next_valid;
   reg [3:0]       head_bank [0:3];
+  reg [3:0]       moved;
+  reg [4:0]       taken;                  // one-hot count of heads moved into the window
 
   always @* begin
     remaining = window_valid & ~grant;
@@ -213,7 +214,6 @@ module ogu_sched (
     for (i = 0; i < 4; i = i + 1) begin
       head_bank[i] = head[i][NOBANK] ? 4'b0000 : (4'b0001 << head[i][BANK +: 2]);
     end
-    taken = 3'd0;
     for (k = 0; k < 4; k = k + 1) begin
       next_entry[k] = {WIDTH{1'b0}};
       next_bank[k] = 4'b0000;
@@ -234,10 +234,13 @@ module ogu_sched (
       end
     end
     for (i = 0; i < 4; i = i + 1) begin
-      if (head_ready[i] && remaining_count + i[2:0] < 3'd4) begin
-        taken = taken + 3'd1;
-      end
+      moved[i] = head_ready[i] & (remaining_count + i[2:0] < 3'd4);
     end
+    taken[0] = ~moved[0];
+    for (i = 1; i < 4; i = i + 1) begin
+      taken[i] = moved[i-1] & ~moved[i];
+    end
+    taken[4] = moved[3];
   end
 
   always @(posedge clk) begin
@@ -248,19 +251,21 @@ module ogu_sched (
   end
 
   // QUEUE AND WINDOW STATE
-  reg [DEPTH-1:0] next_select;
+  // The head rotation and occupancy for every possible take are formed beside the pick, which then
+  // selects one, so that no adder sits behind the pick.
+  wire [2:0]        push_count = request_valid ? request_count : 3'd0;
+  wire [5:0]        pushed_count = queue_count + {3'b000, push_count};
+  reg  [DEPTH-1:0]  next_select;
+  reg  [5:0]        next_count;
 
   always @* begin
-    case (taken)
-      3'd1:    next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      3'd2:    next_select = {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
-      3'd3:    next_select = {read_select[DEPTH-4:0], read_select[DEPTH-1:DEPTH-3]};
-      3'd4:    next_select = {read_select[DEPTH-5:0], read_select[DEPTH-1:DEPTH-4]};
-      default: next_select = read_select;
-    endcase
+    next_select = {DEPTH{1'b0}};
+    next_count = 6'd0;
+    for (k = 0; k < 5; k = k + 1) begin
+      next_select = next_select | ({DEPTH{taken[k]}} & ((read_select << k) | (read_select >> (DEPTH - k))));
+      next_count = next_count | ({6{taken[k]}} & (pushed_count - k[5:0]));
+    end
   end
-
-  wire [2:0] push_count = request_valid ? request_count : 3'd0;
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -276,7 +281,7 @@ module ogu_sched (
       window_valid <= next_valid;
       write_pointer <= write_pointer + {2'b00, push_count};
       read_select <= next_select;
-      queue_count <= queue_count + {3'b000, push_count} - {3'b000, taken};
+      queue_count <= next_count;
       if (any_grant) begin
         row_open <= ~row_done;
         last_granted <= ~row_done & (last_now | last_granted);
