@@ -48,14 +48,16 @@ proc ungated_nets {net} {
   return $found
 }
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
-# that buffer's delay comes nearest the registers' mean, with a penalty for the wire to reach it. A second
-# round corrects each choice by the buffer delay that it measured.
+# TIMING WITH THE TREE
 set ::clock_tree_built 1
 set flow_sdc $project_root/constraints/ogu_flow.sdc
 source $flow_sdc
 estimate_parasitics -placement
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
+# that buffer's delay comes nearest the registers' mean, with a penalty of 0.2 ps/um for the wire to reach it.
+# The first round guesses 35 ps for the buffer, and a second round corrects each choice by the delay measured.
 
 proc late_arrival {pin} { return [get_property $pin arrival_max_rise] }
 set total 0.0
@@ -126,14 +128,14 @@ dict for {macro entries} $macro_pins {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   foreach entry $entries { [lindex $entry 0] connect $output }
-  dict set buffers $macro [list $buffer $x $y $root_name [lindex $entries 0]]
+  dict set buffers $macro [list $buffer $x $y $root_name]
   incr copies
 }
 detailed_placement
 estimate_parasitics -placement
 
 dict for {macro entry} $buffers {
-  lassign $entry buffer x y root_name first
+  lassign $entry buffer x y root_name
   set input [late_arrival [get_pins [$buffer getName]/A]]
   set output [late_arrival [get_pins [$buffer getName]/Y]]
   lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $target] net arrival distance
@@ -145,19 +147,14 @@ dict for {macro entry} $buffers {
     [expr {$output - $input}]]
 }
 detailed_placement
-
-# TIMING WITH THE TREE
 estimate_parasitics -placement
 
 # AXI_CLK BALANCE
 # Port budgets and the crossings between the two clocks count from each clock's mean register arrival, so
 # the small axi_clk tree is delayed at its root by a chain of buffers to the mean latency of clk. The mean is
 # slow to measure, so the chain is sized by the late arrival at the tree's root pin.
-proc mean_latency {clock corner} {
-  return [mean_clock_arrival $clock $corner]
-}
-set core_mean [mean_latency clk slow]
-set axi_mean [mean_latency axi_clk slow]
+set core_mean [mean_clock_arrival clk slow]
+set axi_mean [mean_clock_arrival axi_clk slow]
 set wanted [expr {$core_mean - $axi_mean}]
 puts [format "CTS: mean latency at slow before balance: clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
 
@@ -216,7 +213,7 @@ proc note {channel text} {
   puts $channel $text
 }
 foreach corner {slow fast} {
-  note $report [format "Mean latency at %s: clk %.1f ps, axi_clk %.1f ps" $corner [mean_latency clk $corner] [mean_latency axi_clk $corner]]
+  note $report [format "Mean latency at %s: clk %.1f ps, axi_clk %.1f ps" $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
 }
 set arrivals {}
 foreach entry $macro_clocks {

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+CHAINS = 16
+
+
+def read_directions(paths):
+    outputs = {}
+    module = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*module\s+(\S+?)\s*[(;]", line)
+                if match:
+                    module = match.group(1)
+                    outputs.setdefault(module, set())
+                    continue
+                match = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^]]*\]\s*)?([^;]+);", line)
+                if match and module:
+                    for name in match.group(1).split(","):
+                        outputs[module].add(name.strip())
+    return outputs
+
+
+def tokens(text):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    return re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\[[^]]*\]|[().,;=]|'[^\s,)]+|\d+'\w+|\S", text)
+
+
+def parse(path):
+    with open(path) as handle:
+        text = handle.read()
+    # Bus bits are written name[3] or as escaped names; both are kept as one token
+    text = re.sub(r"([A-Za-z_][\w$]*)\s+(\[\d+\])", r"\1\2", text)
+    words = tokens(text)
+    instances = []
+    assigns = []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word == "assign":
+            end = words.index(";", position)
+            statement = words[position + 1:end]
+            if len(statement) == 3 and statement[1] == "=":
+                assigns.append((statement[0], statement[2]))
+            position = end + 1
+            continue
+        if (position + 2 < len(words) and words[position + 2] == "(" and re.match(r"[A-Za-z_\\]", word)
+                and word not in ("module", "input", "output", "wire", "inout")):
+            cell = word
+            name = words[position + 1]
+            end = position + 3
+            pins = {}
+            depth = 1
+            while depth:
+                if words[end] == "(":
+                    depth += 1
+                elif words[end] == ")":
+                    depth -= 1
+                elif words[end] == "." and words[end + 2] == "(":
+                    pin = words[end + 1]
+                    close = words.index(")", end + 3)
+                    connection = words[end + 3:close]
+                    pins[pin] = connection[0] if len(connection) == 1 else None
+                    end = close + 1
+                    continue
+                end += 1
+            instances.append((cell, name, pins))
+            position = end
+            continue
+        position += 1
+    return instances, assigns
+
+
+def clean(net):
+    return net.lstrip("\\") if net else net
+
+
+def main():
+    netlist, out_path = sys.argv[1], sys.argv[2]
+    outputs = read_directions(sys.argv[3:])
+    instances, assigns = parse(netlist)
+
+    driver = {}
+    for cell, name, pins in instances:
+        if cell not in outputs:
+            continue
+        for pin, net in pins.items():
+            if net is not None and pin in outputs[cell]:
+                driver[clean(net)] = (cell, name, pins)
+    alias = {clean(left): clean(right) for left, right in assigns}
+
+    lines = []
+    failures = 0
+    for index in range(CHAINS):
+        net = f"scan_out[{index}]"
+        flops = 0
+        inversions = 0
+        steps = 0
+        error = None
+        while True:
+            steps += 1
+            if steps > 100000:
+                error = "loop"
+                break
+            if net == f"scan_in[{index}]":
+                break
+            if net in alias:
+                net = alias[net]
+                continue
+            if net not in driver:
+                error = f"net {net} has no driver"
+                break
+            cell, name, pins = driver[net]
+            if cell.startswith("SDFH"):
+                flops += 1
+                inversions += 1
+                net = clean(pins.get("SI"))
+            elif re.match(r"(BUF|HB\d)", cell):
+                net = clean(pins.get("A"))
+            elif re.match(r"(INV|CKINV)", cell):
+                inversions += 1
+                net = clean(pins.get("A"))
+            else:
+                error = f"{cell} {clean(name)} drives {net}"
+                break
+            if net is None:
+                error = f"{clean(name)} has an open input"
+                break
+        if error or flops == 0:
+            print(f"chain {index}: broken ({error or 'no flops'})")
+            failures += 1
+            continue
+        print(f"chain {index}: {flops} flops, {'inverted' if inversions % 2 else 'upright'}")
+        lines.append(f"    length[{index}] = {flops};")
+        lines.append(f"    invert[{index}] = 1'b{inversions % 2};")
+
+    if failures:
+        print(f"{failures} chains could not be traced")
+        sys.exit(1)
+    longest = max(int(line.split("=")[1].strip(" ;")) for line in lines if "length" in line)
+    with open(out_path, "w") as handle:
+        handle.write("// Generated by tests/scan/trace_chains.py from the netlist. Do not edit.\n")
+        handle.write("initial begin\n")
+        handle.write("\n".join(lines) + "\n")
+        handle.write(f"    cycles = {longest + 128};\n")
+        handle.write("end\n")
+
+
+if __name__ == "__main__":
+    main()
