@@ -584,8 +584,9 @@ puts its buffers beside the capturing pins, at both corners.
 Placed timing
 ~~~~~~~~~~~~~
 
-Run P6 placed the current netlist (slow corner, the derates above, ideal clocks, before the clock tree and
-hold repair). The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair, and time
+Run P6 placed the netlist of the RTL before its last timing changes (slow corner, the derates above, ideal
+clocks, before the clock tree and hold repair). Run C2 placed the current RTL: WNS -15.4 ps in func, on the
+request queue occupancy of ``u_sched`` (18 levels from the queue's read select). The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair, and time
 its tree of about 6,000 loads at the 909 ps core period.
 
 .. list-table::

@@ -72,6 +72,25 @@ The scan shift simulation (``scripts/scan_shift_sim.sh``) on a netlist written f
 pattern through all 16 chains and checked it at ``scan_out`` (SCAN PASS). It failed on a copy with one scan
 connection cut.
 
+Detailed route
+--------------
+
+Detailed routing started on 3 threads. Its first iteration took 80 minutes and left 22,473 violations,
+most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 22473.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1328      0    406      0    172      0     26      0      4      0      0
+    Metal Spacing      194    625      0   1252      0    435      0     51      0     19      0      0
+    Short                0   2852    114   1060     24    471      9     40      5     31      2      0
+    eolKeepOut           0   6054      0   1264      0    863      0    180      0     24      0      0
+
+The run was still in its second iteration when the session ended, so it gave no database, no GDS and no
+verdict on pin access (review finding R12). Global route put M2 at only 20% of its resources, so the
+misses point at local crowding at cell pins rather than at total demand. The next attempt should read the
+marker places against the congestion map before changing the global-route layer adjustments or the cell
+padding, and should run on more threads.
+
 Open after this run
 -------------------
 

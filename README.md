@@ -20,25 +20,30 @@ The design is **not signed off**. No whole `signoff run` has been made yet.
 - Closed: RTL at full size with `LANES` = 32, reference model, bench (12 runs, all passing), mutants,
   four-state reset check, sign-off constraints for `func` and `shift`, and the flow through placement with
   scan flops, 16 chains and clock gates. Placed timing meets the trial criterion (WNS of -45 ps or better).
+- Trials, not yet on the current RTL: clock trees (run B2, setup -34.5 ps, hold +7.2 ps at FF), global
+  route with no overflow and every macro channel below 85% (run B1), and the scan shift simulation through
+  all 16 chains of B1's netlist.
 - Open: floorplan utilization (40.15% against 48%, listed in `signoff/pending`, see runs/p6_floorplan.rst),
-  clock trees, routing, GDS, power and IR, the whole sign-off run in both modes, the scan shift simulation,
-  RTL freeze and change order 1. Clock-tree, routing and GDS stages are written (`flow/backend.mk`) but no
-  run of them has been recorded yet.
+  detailed routing (22,473 violations after the first iteration of run B1, mostly on M2), GDS, power and
+  IR, the whole sign-off run in both modes, RTL freeze and change order 1. The request queue occupancy in
+  `u_sched` is the worst placed path (-15.4 ps) and needs its RTL fix before freeze.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run) | bench `test=workload`, CI run at 6801d84 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, CI run at 6801d84 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make test`, 21cf27f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at 21cf27f; the bars pass at 0702044 (survivors 16, 19, 27, 90, 95) | `make test` |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 32,994 synthesized, 34,871 placed | S3 and P6 (repeated by the CI run at 6801d84) |
-| Setup at SS, placed, 909 ps | WNS -45 ps or better | -6.7 ps (flow SDC), +0.9 ps (func) | P6 (repeated by the CI run at 6801d84) |
-| Utilization | 48% | 40.15% (43% placed), open | P6 (repeated by the CI run at 6801d84) |
-| Outline | 4:1 | 362.88 x 90.72 um | P6 (repeated by the CI run at 6801d84) |
+| Cells | about 50,000 (estimate) | 34,445 placed, about 45,900 after the clock tree | C2 at 0702044, B2 |
+| Setup at SS, placed, 909 ps | WNS -45 ps or better | -15.4 ps (flow SDC and func) | C2 at 0702044 |
+| Utilization | 48% | 40.36% (42.95% placed), open | C2 at 0702044 |
+| Outline | 4:1 | 362.88 x 90.72 um | C2 at 0702044 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
-| SLVT share | 25% at most | 0.5% placed (no own check run yet) | P6 (repeated by the CI run at 6801d84) |
-| Scan chains | 16 | 16 stitched | P6 (repeated by the CI run at 6801d84) |
-| Hold, IR drop, routing overflow, channel usage, DRC, LVS | see the specification | not run | |
+| SLVT share | 25% at most | 0.1% placed; 1.35% after global route (`scripts/check_slvt.tcl`) | C2 at 0702044, B1 |
+| Scan chains | 16 | 16 stitched; shift simulation passes | C2 at 0702044, B1 |
+| Hold at FF after the clock tree | 0 ps or better | +7.2 ps | B2 at ea17f87 |
+| Global-route overflow, channel usage | none, 85% at most | none, 68.5% at most | B1 at ee69f49 |
+| IR drop, DRC, LVS, whole sign-off | see the specification | not run | |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays well below the
 planned 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
