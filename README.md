@@ -69,6 +69,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make picture` | the layout picture of the placed database | under 1 min |
 | `make cases` | the reference model's self-check, then `tests/cases` from the model | seconds |
 | `scripts/fourstate_sim.sh` | four-state Icarus run: no control output unknown after reset | seconds |
+| `make cts`, `make grt`, `make route`, `make gds` | clock trees, global route, detailed route and GDS (`flow/backend.mk`) | tried in runs B1 and B2; route not yet through |
+| `make checks` | SLVT share, utilization, macro-channel usage and the scan shift simulation on the routed database | not yet run on a routed database |
+| `make signoff` | everything to GDS, then the whole `signoff run signoff/ogu.toml` and the own checks | not yet run |
 
 `.ci/run` runs `make test` beside `make ci-flow`, `make check-floorplan` and `make early`. Stages rerun when
 the content of their inputs changes. `THREADS` sets the thread count of every OpenROAD stage.
