@@ -29,12 +29,12 @@ define stage
 	fi
 endef
 
-.PHONY: test cases synth floorplan pdn scan global place flow ci-flow check-floorplan early picture clean-flow
+.PHONY: test cases synth floorplan pdn scan global place flow ci-flow check-floorplan reset-fanout early picture clean-flow
 
 # TESTS
-# The test command: lock, design, bench and mutants by the sign-off tool
+# The test command: lock, design, bench, mutants and coverage by the sign-off tool
 test:
-	signoff run signoff/ogu.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run signoff/ogu.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 # Expected rows from the reference model, after its self-check
 cases:
@@ -84,6 +84,10 @@ ci-flow: global
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The raw resets reach only their synchronizers and the handshake output gates
+reset-fanout: place
+	ODB=$(RESULTS)/5_place.odb $(OPENROAD) scripts/check_reset_fanout.tcl
 
 early: place
 	signoff run signoff/ogu.toml -j $(THREADS) --early $(RESULTS)/5_place.odb --out $(FLOW_BUILD)/early

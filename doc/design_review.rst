@@ -81,15 +81,18 @@ run of the bench outside sign-off reached 100% of lines and branches.
      - ``tc_online`` tells the tensor core that the credit ring is full again, and it drops its outstanding
        rows. ``tc_release`` and ``tc_rd_en`` are ignored in reset. Every tile beat carries its row number.
      - ``test=core_reset`` resets the core alone with rows outstanding and a tile half sent, then uses every
-       port in the first cycle after reset ends. ``test=axi_reset`` does the same for the AXI domain.
+       port in the first cycle after reset ends. The north links must then refuse until ``CONTROL.ENABLE``
+       is written (finding S3) and take the waiting beat and word right after. ``test=axi_reset`` does the
+       same for the AXI domain.
      - passed (``test=core_reset``, ``test=axi_reset``)
    * - R7
      - ``rst_n`` falls 300 ps after an edge while ``smem_tile_valid`` is high. A registered ready with a
        synchronous reset stays high until the next edge, so the beat is accepted and then dropped. The AXI
        readies fail the same way.
      - wrong mechanism
-     - Every ready and valid output toward a neighbour is ANDed with its domain's asynchronously asserted
-       reset, and the reset ports are bounded to one core period.
+     - Every ready and valid output toward a neighbour is ANDed with its domain's raw reset input, and the
+       reset ports are bounded to one core period. Inside the block only the synchronized resets are used
+       (finding S2).
      - ``test=core_reset`` and ``test=axi_reset`` assert each reset at several points within a cycle with
        valid held high. No handshake may complete afterwards.
      - passed (``test=core_reset``, ``test=axi_reset``)
@@ -151,6 +154,77 @@ run of the bench outside sign-off reached 100% of lines and branches.
        floorplan check (``make check-floorplan``).
      - passed on run P6 (placement check of ``signoff run --early``, keep-out items of
        ``make check-floorplan``)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each has a directed test in
+the bench, and each test was seen to fail on a copy of the RTL with the fault put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 10 22 21 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - No port marks the end of a tile's metadata. (a) Tile 1's metadata arrives before its first beat, and
+       its request for row 5 passes the written-row check of tile 0 and reads tile 0's row 5. (b) Tile 1's
+       first beat overwrites row 0 while words of tile 0 are still to come.
+     - wrong data
+     - Already in the design. Each request carries its tile and waits for row 0 of its own tile and for that
+       tile's written-row count. A tile has ``META_ROWS`` words, and row 0 of the next tile waits until the
+       last of them has issued.
+     - ``test=stream``: two FP8 tiles with every metadata bit in use and row 5 in all four slots, and a
+       BF16 tile whose last three words are held back while the next tile's beats are offered
+     - passed, no design change
+   * - S2
+     - ``axi_rst_n`` falls just before an edge while a register write is on its way to the core. The reset
+       enters the flops' data logic directly, reaches them at different times, and the running core domain
+       performs a half-reset write. ``rst_n`` falling mid-cycle disturbs the AXI slave's address acceptance
+       in the same way.
+     - wrong data
+     - Both synchronizers register assertion as well as release, and only their outputs reset flops, open
+       clock gates or cross to the other domain. Internal handshakes read the registered readies, never the
+       gated ports. The raw resets reach only the synchronizers and the handshake output gates.
+     - ``scripts/check_reset_fanout.tcl`` on the placed and the final database (``make reset-fanout``, in
+       CI). It fails on the netlist before the fix with 20 items. ``test=axi_reset`` and ``test=core_reset``
+       assert each reset at several points within a cycle with AXI writes in flight, which a zero-delay
+       simulation can only show as consistent outcomes.
+     - fixed
+   * - S3
+     - After a core reset alone in mid-tile, shared memory resumes with row 100 and the next old metadata
+       word, and the unit takes them with reset-value geometry before software can reprogram it. The row
+       count then ends short and the unit hangs.
+     - blocks a requirement
+     - A ``CONTROL.ENABLE`` bit, cleared by the core reset, holds both north readies low. Software programs
+       the geometry and swizzle and then sets it. The integration notes oblige shared memory to drop its old
+       responses and restart at row 0 and the tile's first word.
+     - ``test=core_reset``: reset after rows 0 to 99 with metadata held back, nothing taken before
+       ``ENABLE``, then a non-default geometry and swizzle, and every later row against the model
+     - fixed
+   * - S4
+     - A metadata word with an all-zero bitmap makes no request, so no row is written or issued for it and
+       every later row is paired with the wrong A operand.
+     - wrong data
+     - Already in the design. Such a word makes one request without a bank, which takes a credit, writes a
+       zero row and issues in order.
+     - ``test=conflict``: zero rows between normal rows in BF16 and FP8, and a tile of 16 zero rows whose
+       metadata comes before its beats
+     - passed, no design change
+   * - S5
+     - The AXI slave takes a write address, ``rst_n`` falls alone, and the write data is then accepted and
+       answered although the register is held in reset, so the write is lost.
+     - blocks a requirement
+     - ``s_axil_wready`` was already low during a core reset. A write accepted but not yet performed now
+       waits through the reset and is performed and answered after it. Before, it was dropped and answered.
+     - ``test=core_reset``: address taken before the reset with the data offered during it, address and data
+       offered during it, and both taken at the edge before it
+     - fixed
 
 These points of the plan were worked through in the same way and found sound:
 

@@ -23,15 +23,20 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. The chip may assert
-either at any time and release it at any time. The block asserts each asynchronously and releases it through
-its own synchronizer on its own clock. The outputs that complete a handshake fall within one core period
-(909 ps) of the reset port falling. A transfer that completes in that time belongs to the traffic that the
-reset discards, so the obligations below cover it.
+either at any time and release it at any time. The block samples each through its own synchronizer on its own
+clock, for assertion and release, so the domain that keeps running never sees the other's reset change
+between edges. The outputs that complete a handshake are also gated by the raw reset and fall within one core
+period (909 ps) of the reset port falling. A transfer that completes in that time belongs to the traffic that
+the reset discards, so the obligations below cover it. A reset must stay low for at least two edges of its
+domain's clock.
 
 After a core reset (``rst_n``):
 
-- Shared memory restarts both links at a tile boundary, with row 0 of a tile on the tile link and the first
+- Shared memory drops every beat and metadata word of the traffic before the reset that it has not
+  delivered, and restarts both links at a tile boundary, with row 0 of a tile on the tile link and the first
   word of that tile on the metadata link.
+- Software programs ``CONFIG`` and ``GEOMETRY`` for that tile and then sets ``CONTROL.ENABLE``. Until then both
+  north readies stay low, so nothing is taken with the reset values of the configuration.
 - The tensor core drops every row that it holds as outstanding and waits for ``tc_online``. From then on it
   releases only rows issued after the reset, in ring order from row 0, and reads each of them no earlier
   than six cycles after its ``tc_issue_valid``.

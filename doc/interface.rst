@@ -297,7 +297,8 @@ Decode
 ~~~~~~
 
 Slot *s* of a gathered row takes quarter *s* of tile row ``coord[s]``, which lies in staging bank
-(*s* + ``coord[s]``) mod 4 at address ``coord[s]``. A segment request (bank, row, slot) is made for each slot whose
+(*s* + ``coord[s]``) mod 4 at address ``coord[s]``. A segment request (bank, row, slot) is made for each slot
+whose
 eight bitmap bits are not all zero, in slot order. A row whose bitmap is all zero makes one request that
 reads no bank and writes the whole row as zeros. The decoder marks each row's last request.
 
@@ -418,6 +419,11 @@ it.
      - WO
      - 0
      - writing 1 to bit 0 clears every counter
+   * - 0x014
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: the north links are taken only while it is 1
    * - 0x020
      - ``ROWS_ISSUED``
      - RO
@@ -455,11 +461,18 @@ it.
      - 0
      - metadata words accepted
 
-Reserved bits and ``COUNTER_CLEAR`` read as zero. Counters are 32 bits and wrap. A clear in the same cycle as an increment leaves the counter at zero.
+Reserved bits and ``COUNTER_CLEAR`` read as zero. Counters are 32 bits and wrap. A clear in the same cycle as
+an increment leaves the counter at zero.
 
 ``FORMAT``, ``SWIZZLE`` and ``META_ROWS`` are taken when a tile's first metadata word is accepted and stay with
-that tile. ``TILE_ROWS`` is taken when a tile's row 0 is accepted. A write to ``CONFIG`` or ``GEOMETRY`` therefore
+that tile. ``TILE_ROWS`` is taken when a tile's row 0 is accepted. A write to ``CONFIG`` or ``GEOMETRY``
+therefore
 takes effect from the next tile, and software changes them only while ``STATUS.idle`` is 1.
+
+``smem_tile_ready`` and ``smem_meta_ready`` are low while ``CONTROL.ENABLE`` is 0. A core reset clears it, so
+after reset software programs ``CONFIG`` and ``GEOMETRY`` first and then sets ``ENABLE``. Clearing ``ENABLE``
+stops the links from the cycle after the write is performed. Requests already taken are gathered and
+issued as usual.
 
 Where requests meet
 -------------------
@@ -486,28 +499,61 @@ Where requests meet
      - The read returns the old or the new value. The order is free.
    * - ``tc_release`` in the cycle of a row's first pick
      - Both take effect, so the credit count is unchanged.
+   * - Metadata of the next tile before its first beat
+     - Every request carries its tile. It enters the window only after row 0 of its own tile is written and
+       only for rows below that tile's written-row count, so it never reads the previous tile.
+   * - First beat of the next tile before the last metadata word of the current tile
+     - The beat waits in the input buffer. The current tile has ``META_ROWS`` words, and until the last of
+       them has been decoded and its requests have issued, the tile is not handed over.
+   * - AXI write accepted, then a core reset before the register is written
+     - The write stays pending while the core domain is in reset and is performed at the first ``clk`` edge
+       after the reset ends. ``bvalid`` follows as usual.
    * - Tensor-core read of a row in the cycle of its write
      - Returns the old content. A read from the sixth cycle after ``tc_issue_valid`` returns the new row.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released
-through a two-stage synchronizer on its own clock.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each goes through a two-stage synchronizer
+on its own clock, for assertion as well as release, so a domain enters and leaves reset at an edge of its own
+clock, two edges after its reset input changes. Inside the block only these timed resets are used.
 
-While ``rst_n`` is low, ``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_valid`` and ``tc_online`` are low,
-``tc_rd_data`` is zero, ``tc_release`` and ``tc_rd_en`` are ignored, and ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are low. A core reset clears the staging and metadata state, the queue and window, the
-pipeline, the counters and the configuration registers, and refills the credit ring. A half-sent tile is
-lost, and its remaining beats are dropped until a beat with row 0 arrives. The shared memory restarts both
-links at a tile boundary. The staging banks, metadata buffers and operand banks keep their contents through
-a reset, but no row is presented to the tensor core again until it is issued anew.
+Each handshake output toward a neighbour is also ANDed with the raw reset input of its domain, so that it
+falls within one core period of the reset port falling, without waiting for an edge. These are
+``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_valid`` and ``tc_online`` for the core reset, and
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` for the AXI
+reset. In the two edges between the reset input falling and the timed reset, the domain can take a transfer
+that the neighbour saw refused. That transfer belongs to the traffic that the reset discards. In the AXI
+domain it is a write or read that the master was offering, so it is either performed or lost.
 
-While ``axi_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-``s_axil_rvalid`` are low. An AXI reset alone clears only the slave's protocol state. Configuration, counters
-and core traffic are not affected. A write in flight when it is asserted is either applied or lost.
+While the core domain is in reset, ``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_valid`` and
+``tc_online`` are low and ``tc_release`` and ``tc_rd_en`` are ignored. ``tc_rd_data`` is zero from the third
+``clk`` edge after ``rst_n`` falls. The AXI slave sees the core's timed reset at its own edges, so
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from the fourth ``clk`` edge after
+``rst_n``
+falls at the latest, until at most one ``clk`` cycle after ``tc_online`` rises. An AXI transfer that completes
+before they fall is one that the core has not yet been reset for. A core reset clears
+the staging and metadata state, the queue and window, the pipeline, the counters and the configuration
+registers including ``CONTROL.ENABLE``, and refills the credit ring. A half-sent tile is lost, and its
+remaining beats are dropped until a beat with row 0 arrives. The staging banks, metadata buffers and operand
+banks keep their contents through a reset, but no row is presented to the tensor core again until it is
+issued anew.
 
-The first cycle after a reset ends is the cycle in which ``tc_online`` (core) or ``s_axil_awready`` (AXI) is
-first seen high again. Both rise within four edges of their own clock after the reset input rises, and every
-port of that domain takes a transfer from that cycle on. Until then the readies stay low, so no transfer
-completes between the rise of the reset input and that cycle.
+A write is performed at the first ``clk`` edge after both its address and its data have been taken. An AXI
+access that was accepted before a core reset and not yet
+performed when the timed reset begins waits for the reset to end. A write is then performed and answered,
+and a read returns the register's value at that time. A write performed before the timed reset begins is
+cleared by the reset like any other configuration.
+
+While the AXI domain is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+and ``s_axil_rvalid`` are low. An AXI reset alone clears only the slave's protocol state. Configuration,
+``CONTROL.ENABLE``, counters and core traffic are not affected. A write in flight when it is asserted is
+either applied whole or lost.
+
+The first cycle after a core reset ends is the cycle in which ``tc_online`` is first seen high again. The
+south ports take a transfer from that cycle on, the AXI slave from that cycle or the next, and the north
+links from the cycle after ``CONTROL.ENABLE`` is written to 1. The first cycle after an AXI reset ends is the
+cycle in which
+``s_axil_awready`` is first seen high again, and every AXI channel takes a transfer from then on. Both rise
+within four edges of their own clock after the reset input rises. Until then the readies stay low, so no
+transfer completes between the rise of the reset input and that cycle.

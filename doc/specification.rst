@@ -189,15 +189,23 @@ single-cycle path of 909 ps with no synchronizer and no exception. The ``axi_clk
 mean latency of the ``clk`` tree. Macro clock pins hang on the register tree rather than a tree of their
 own, so read and write paths see the same latency as the flops.
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and
-released through its own ``ogu_reset_sync``. A third ``ogu_reset_sync`` releases ``rst_n`` on ``axi_clk``,
-and its output holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low during a core reset.
-Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every ready and
-valid output toward a neighbour is ANDed with its domain's reset, so it falls when the reset is asserted,
-without waiting for an edge.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each goes through its own
+``ogu_reset_sync``, two flops without asynchronous clear, so assertion and release are both registered on the
+domain's clock. Every flop, clock-gate enable and signal to the other domain uses these timed resets. A reset
+that entered the flops' data logic directly would reach them at different times within a cycle, and the
+domain that keeps running could then act on a half-reset transfer (Cottonwood-OGU design review, finding S2).
+Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+Every ready and valid output toward a neighbour is ANDed with its domain's raw reset input as well, so it
+falls when the reset is asserted, without waiting for an edge (design review, finding R7). Internal logic
+reads the registered value, never the gated port. The AXI readies are also held low by the core's timed
+reset, which crosses to the ``axi_clk`` flops as an ordinary path between the related clocks, and a write
+accepted before a core reset waits in the AXI domain until the core leaves reset.
 
 - A core reset alone clears all state on ``clk`` (staging and metadata state, queue, window, pipeline,
-  configuration and counters) and refills the credit ring. The AXI slave accepts no request meanwhile.
+  configuration including ``CONTROL.ENABLE``, and counters) and refills the credit ring. The AXI slave
+  accepts no request meanwhile. The north links stay stopped after the reset until software has programmed
+  the configuration and set ``ENABLE``, so no beat or word is taken with reset values.
 - An AXI reset alone clears only the slave's protocol state. Configuration, counters and core traffic go on.
 
 The interface specification, section Resets, gives the behaviour at each port.
@@ -229,8 +237,8 @@ Each mode holds ``scan_en`` and ``test_mode`` by case analysis.
 
 - Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the ``SDFH`` scan flop of the same
   drive and threshold. Both have only a ``QN`` output, so the data inverts at every stage of a chain.
-- The six flops of the three reset synchronizers are the only flops without scan. They keep their
-  asynchronous ``DFFASRHQN`` cells and stay out of the chains.
+- The four flops of the two reset synchronizers are the only flops without scan. They stay out of the
+  chains, and no chain ends on a first stage.
 - Full scan uses 16 chains, and a chain holds flops of one clock only. Chain 0 holds the 80 ``axi_clk``
   flops. Chains 1 to 15 hold the 5,867 ``clk`` flops, 392 each and 379 in chain 15.
 - The chains are stitched after global placement. Each clock's flops are cut into slices across the block,
@@ -308,10 +316,6 @@ The centre takes whatever the other regions leave of the core width.
   feeds them, through global placement, and are then freed for legalization and repair. Otherwise the placer
   pulls them into the centre beside the crossbar, and the 240 ps macro read shares its cycle with 100 to
   170 um of wire.
-- Both flops of the core reset synchronizer are held at the middle of the south edge (x = 181.44 um, 5.4 um
-  above the core edge) through global placement. Its output gates all 520 south outputs, which have 427 ps
-  after their 455 ps output delay, and beside the west reset pin its buffer tree took 360 ps (run P5). The
-  wire from ``rst_n`` keeps its bound of one core period.
 - ``ogu_bank_select`` is kept as its own module in synthesis (83 cells). After global placement an EXCLUSIVE
   region of 10.8 x 5.4 um is drawn around the place where the placer put its cells, and detailed placement
   keeps them inside it. In run P6 the region lies 26.9 um from the centre of the schedule builder, whose
@@ -586,7 +590,8 @@ Placed timing
 
 Run P6 placed the netlist of the RTL before its last timing changes (slow corner, the derates above, ideal
 clocks, before the clock tree and hold repair). Run C2 placed the current RTL: WNS -15.4 ps in func, on the
-request queue occupancy of ``u_sched`` (18 levels from the queue's read select). The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair, and time
+request queue occupancy of ``u_sched`` (18 levels from the queue's read select). The flow's constraints leave
+``scan_en`` free, so that shift paths get hold repair, and time
 its tree of about 6,000 loads at the 909 ps core period.
 
 .. list-table::

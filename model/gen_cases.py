@@ -73,6 +73,13 @@ def one_bank_between(rng, low, high, bank):
     return model.encode(random_bitmap(rng, 0.5), coords, model.FP8)
 
 
+def every_field_fp8(rng, tile_rows, coords=None):
+    """FP8 word with all four bitmap bytes non-zero, so every bit of the word is in use."""
+    if coords is None:
+        coords = [random_row(rng, tile_rows) for _ in range(4)]
+    return model.encode(random_bitmap(rng, 0.6), coords, model.FP8)
+
+
 def zero_row(rng, fmt, tile_rows):
     coords = [random_row(rng, tile_rows) for _ in range(4)]
     if fmt == model.BF16:
@@ -180,6 +187,12 @@ def make_groups(name, rng):
                 words.append(bf16_conflict(rng, 32, 3))
         add(bf16, model.LINEAR, 32, words)
         add(bf16, model.ROTATE, 32, [conflict_free(rng, bf16, 32, 0.5, 0.2) for _ in range(24)])
+        # rows with an all-zero bitmap between normal rows, then a tile of all-zero rows
+        for fmt, swizzle in ((bf16, model.LINEAR), (fp8, model.XOR)):
+            words = [zero_row(rng, fmt, 32) if index in (1, 3, 4, 7, 10, 13, 14) else conflict_free(rng, fmt, 32)
+                     for index in range(16)]
+            add(fmt, swizzle, 32, words)
+        add(fp8, model.XOR, 32, [zero_row(rng, fp8, 32) for _ in range(16)])
     elif name == "stream":
         for index in range(4):
             if index % 2 == 0:
@@ -190,6 +203,17 @@ def make_groups(name, rng):
         add(fp8, model.LINEAR, 256, [trailing(rng, fp8, 256, 128, row) for row in range(128)])
         for _ in range(3):
             add(bf16, model.INTERLEAVE, 8, [any_word(rng, bf16, 8) for _ in range(32)])
+        # next tile's metadata ahead of its first beat, with row 5 read from both tiles
+        for _ in range(2):
+            words = [every_field_fp8(rng, 16, [5, 5, 5, 5])]
+            words += [every_field_fp8(rng, 16) for _ in range(15)]
+            add(fp8, model.ROTATE, 16, words)
+        # next tile's row 0 before the last words of the current tile, which read rows 0 and 1
+        words = [any_word(rng, bf16, 8, 0.0) for _ in range(9)]
+        words += [model.encode(random_bitmap(rng, 0.6), coords, bf16)
+                  for coords in ([1, 1, 0, 0], [0, 0, 1, 1], [1, 1, 1, 1])]
+        add(bf16, model.XOR, 8, words)
+        add(bf16, model.XOR, 8, [any_word(rng, bf16, 8, 0.0) for _ in range(12)])
     elif name == "backpressure":
         for _ in range(4):
             add(bf16, model.LINEAR, 64, [conflict_free(rng, bf16, 64, 0.5, 0.1) for _ in range(96)])
@@ -211,7 +235,7 @@ def make_groups(name, rng):
         for _ in range(2):
             add(bf16, model.XOR, 64, [trailing(rng, bf16, 64, 48, row, 6) for row in range(48)], phase=0)
         add(bf16, model.LINEAR, 256, [trailing(rng, bf16, 96, 128, row, 6) for row in range(128)], phase=1)
-        add(bf16, model.LINEAR, 256, [trailing_conflict(rng, 96, 128, row) for row in range(128)], phase=2)
+        add(bf16, model.XOR, 160, [trailing_conflict(rng, 96, 100, row) for row in range(100)], phase=2)
         add(bf16, model.LINEAR, 256, [any_word(rng, bf16, 256) for _ in range(128)], phase=3)
         add(fp8, model.ROTATE, 64, [conflict_free(rng, fp8, 64) for _ in range(96)], phase=3)
     elif name == "axi_reset":

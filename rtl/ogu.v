@@ -51,9 +51,11 @@ module ogu #(
 );
 
   // RESETS
+  // Only the synchronizer outputs are used inside the block. The raw ports reach nothing but the first
+  // stages and the gates on the handshake outputs, because a reset that changes between edges could
+  // leave the other domain acting on a half-reset transfer.
   wire core_rst_n;
   wire axi_rst_n_sync;
-  wire core_rst_n_axi;
   wire core_rst = ~core_rst_n;
   wire axi_rst = ~axi_rst_n_sync;
 
@@ -69,13 +71,8 @@ module ogu #(
     .rst_n_out (axi_rst_n_sync)
   );
 
-  ogu_reset_sync u_core_reset_axi_sync (
-    .clk       (axi_clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n_axi)
-  );
-
   // INTERNAL SIGNALS
+  wire         cfg_enable_next;
   wire         cfg_format;
   wire [1:0]   cfg_swizzle;
   wire [7:0]   cfg_tile_rows_m1;
@@ -136,9 +133,7 @@ module ogu #(
     .core_rst            (core_rst),
     .axi_clk             (axi_clk),
     .axi_rst             (axi_rst),
-    .core_rst_n          (core_rst_n),
-    .axi_rst_n_sync      (axi_rst_n_sync),
-    .core_rst_n_axi      (core_rst_n_axi),
+    .axi_rst_n           (axi_rst_n),
     .scan_en             (scan_en),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -159,6 +154,7 @@ module ogu #(
     .s_axil_rready       (s_axil_rready),
     .s_axil_rdata        (s_axil_rdata),
     .s_axil_rresp        (s_axil_rresp),
+    .cfg_enable_next     (cfg_enable_next),
     .cfg_format          (cfg_format),
     .cfg_swizzle         (cfg_swizzle),
     .cfg_tile_rows_m1    (cfg_tile_rows_m1),
@@ -183,6 +179,7 @@ module ogu #(
     .smem_meta_valid  (smem_meta_valid),
     .smem_meta_data   (smem_meta_data),
     .meta_ready       (meta_ready),
+    .cfg_enable_next  (cfg_enable_next),
     .cfg_format       (cfg_format),
     .cfg_swizzle      (cfg_swizzle),
     .cfg_meta_rows_m1 (cfg_meta_rows_m1),
@@ -205,6 +202,7 @@ module ogu #(
     .smem_tile_row       (smem_tile_row),
     .smem_tile_data      (smem_tile_data),
     .tile_ready          (tile_ready),
+    .cfg_enable_next     (cfg_enable_next),
     .cfg_tile_rows_m1    (cfg_tile_rows_m1),
     .retire_valid        (retire_valid),
     .beat_waiting        (beat_waiting),
@@ -312,10 +310,11 @@ module ogu #(
   );
 
   // PORT GATING
-  assign smem_tile_ready = tile_ready & core_rst_n;
-  assign smem_meta_ready = meta_ready & core_rst_n;
-  assign tc_issue_valid = issue_valid & core_rst_n;
-  assign tc_online = online & core_rst_n;
+  // The raw reset drops these at once, and the logic inside reads the registered values alone
+  assign smem_tile_ready = tile_ready & rst_n;
+  assign smem_meta_ready = meta_ready & rst_n;
+  assign tc_issue_valid = issue_valid & rst_n;
+  assign tc_online = online & rst_n;
 
   // Scan chains are stitched by the flow
   assign scan_out = 16'h0000;

@@ -4,9 +4,7 @@ module ogu_ctrl (
   input         core_rst,
   input         axi_clk,
   input         axi_rst,
-  input         core_rst_n,
-  input         axi_rst_n_sync,
-  input         core_rst_n_axi,
+  input         axi_rst_n,                 // raw port, for the output gates only
   input         scan_en,
 
   input         s_axil_awvalid,
@@ -29,6 +27,7 @@ module ogu_ctrl (
   output [31:0] s_axil_rdata,
   output [1:0]  s_axil_rresp,
 
+  output        cfg_enable_next,           // CONTROL.ENABLE after this edge
   output        cfg_format,
   output [1:0]  cfg_swizzle,
   output [7:0]  cfg_tile_rows_m1,
@@ -53,6 +52,7 @@ module ogu_ctrl (
   localparam [9:0] ADDR_GEOMETRY      = 10'h002;
   localparam [9:0] ADDR_STATUS        = 10'h003;
   localparam [9:0] ADDR_COUNTER_CLEAR = 10'h004;
+  localparam [9:0] ADDR_CONTROL       = 10'h005;
   localparam [9:0] ADDR_COUNTER_FIRST = 10'h008;
   localparam [9:0] ADDR_COUNTER_LAST  = 10'h00E;
 
@@ -64,7 +64,7 @@ module ogu_ctrl (
   function mapped;
     input [9:0] word;
     begin
-      mapped = (word <= ADDR_COUNTER_CLEAR) | ((word >= ADDR_COUNTER_FIRST) & (word <= ADDR_COUNTER_LAST));
+      mapped = (word <= ADDR_CONTROL) | ((word >= ADDR_COUNTER_FIRST) & (word <= ADDR_COUNTER_LAST));
     end
   endfunction
 
@@ -81,10 +81,11 @@ module ogu_ctrl (
   reg [3:0]  write_strobe;
   reg        write_done;                   // clk domain copy of write_pending
 
-  // Handshakes use the gated port values, so no transfer is counted that the master did not see
-  wire aw_fire = s_axil_awvalid & s_axil_awready;
-  wire w_fire  = s_axil_wvalid & s_axil_wready;
-  wire b_fire  = s_axil_bvalid & s_axil_bready;
+  // Handshakes use the registered readies and valids, never the gated ports. The raw reset changes
+  // between edges, so a gated port value could reach some flops of a handshake and not others.
+  wire aw_fire = s_axil_awvalid & awready_q;
+  wire w_fire  = s_axil_wvalid & wready_q;
+  wire b_fire  = bvalid_q & s_axil_bready;
 
   wire write_launch = (address_held | aw_fire) & (data_held | w_fire) & ~write_pending & ~bvalid_q;
   wire write_finish = write_pending & write_done;
@@ -115,8 +116,8 @@ module ogu_ctrl (
       data_held     <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      awready_q     <= ~address_held_next & ~write_busy_next;
-      wready_q      <= ~data_held_next & ~write_busy_next;
+      awready_q     <= ~address_held_next & ~write_busy_next & ~core_rst;
+      wready_q      <= ~data_held_next & ~write_busy_next & ~core_rst;
       bvalid_q      <= bvalid_next;
       address_held  <= address_held_next;
       data_held     <= data_held_next;
@@ -136,11 +137,13 @@ module ogu_ctrl (
   reg [9:0]  read_word;
   reg [31:0] read_value;
 
-  wire ar_fire = s_axil_arvalid & s_axil_arready;
-  wire r_fire  = s_axil_rvalid & s_axil_rready;
+  wire ar_fire = s_axil_arvalid & arready_q;
+  wire r_fire  = rvalid_q & s_axil_rready;
 
-  wire read_pending_next = ar_fire;
-  wire rvalid_next       = read_pending | (rvalid_q & ~r_fire);
+  // A read taken before a core reset waits for the reset to end
+  wire read_perform      = read_pending & ~core_rst;
+  wire read_pending_next = ar_fire | (read_pending & core_rst);
+  wire rvalid_next       = read_perform | (rvalid_q & ~r_fire);
 
   always @(posedge axi_clk) begin
     if (ar_fire) begin
@@ -156,10 +159,10 @@ module ogu_ctrl (
       rdata_q      <= 32'd0;
       read_pending <= 1'b0;
     end else begin
-      arready_q    <= ~read_pending_next & ~rvalid_next;
+      arready_q    <= ~read_pending_next & ~rvalid_next & ~core_rst;
       rvalid_q     <= rvalid_next;
       read_pending <= read_pending_next;
-      if (read_pending) begin
+      if (read_perform) begin
         rdata_q <= read_value;
         rresp_q <= mapped(read_word) ? RESP_OKAY : RESP_SLVERR;
       end
@@ -167,27 +170,36 @@ module ogu_ctrl (
   end
 
   // AXI OUTPUTS
-  assign s_axil_awready = awready_q & axi_rst_n_sync & core_rst_n_axi;
-  assign s_axil_wready  = wready_q & axi_rst_n_sync & core_rst_n_axi;
-  assign s_axil_arready = arready_q & axi_rst_n_sync & core_rst_n_axi;
-  assign s_axil_bvalid  = bvalid_q & axi_rst_n_sync;
-  assign s_axil_rvalid  = rvalid_q & axi_rst_n_sync;
+  // The core's timed reset reaches the readies through their registers, a single-cycle path from clk to
+  // axi_clk, so they fall and rise at the first axi_clk edge after it changes. Only the raw AXI reset
+  // gates the ports directly.
+  assign s_axil_awready = awready_q & axi_rst_n;
+  assign s_axil_wready  = wready_q & axi_rst_n;
+  assign s_axil_arready = arready_q & axi_rst_n;
+  assign s_axil_bvalid  = bvalid_q & axi_rst_n;
+  assign s_axil_rvalid  = rvalid_q & axi_rst_n;
   assign s_axil_bresp   = bresp_q;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;
 
   // CLK DOMAIN, WRITE ACCEPT
   // write_done follows write_pending one clk edge later, so the register is written at exactly
-  // one edge per write, and before the axi_clk edge that raises bvalid. It needs no reset because
-  // it copies an AXI register, and during a core reset the write is dropped but still answered.
+  // one edge per write, and before the axi_clk edge that raises bvalid. It is held clear during a
+  // core reset, so a pending write waits and is performed at the first edge after the reset ends.
   always @(posedge clk) begin
-    write_done <= write_pending;
+    if (core_rst) begin
+      write_done <= 1'b0;
+    end else begin
+      write_done <= write_pending;
+    end
   end
 
   wire write_accept  = write_pending & ~write_done;
   wire counter_clear = write_accept & (write_word == ADDR_COUNTER_CLEAR) & write_strobe[0] & write_data[0];
+  wire control_write = write_accept & (write_word == ADDR_CONTROL) & write_strobe[0];
 
   // CONFIGURATION REGISTERS
+  reg       enable_q;
   reg       format_q;
   reg [1:0] swizzle_q;
   reg [7:0] tile_rows_m1_q;
@@ -195,6 +207,7 @@ module ogu_ctrl (
 
   always @(posedge clk) begin
     if (core_rst) begin
+      enable_q       <= 1'b0;
       format_q       <= 1'b0;
       swizzle_q      <= 2'd0;
       tile_rows_m1_q <= 8'hFF;
@@ -210,8 +223,15 @@ module ogu_ctrl (
       if ((write_word == ADDR_GEOMETRY) & write_strobe[2]) begin
         meta_rows_m1_q <= write_data[22:16];
       end
+      if ((write_word == ADDR_CONTROL) & write_strobe[0]) begin
+        enable_q <= write_data[0];
+      end
     end
   end
+
+  // The link readies are registered from the value that ENABLE takes at this edge, so that they
+  // open and close in the cycle after the write
+  assign cfg_enable_next = control_write ? write_data[0] : enable_q;
 
   assign cfg_format       = format_q;
   assign cfg_swizzle      = swizzle_q;
@@ -255,6 +275,7 @@ module ogu_ctrl (
   wire [31:0] status_value = {17'd0, status_credits, 6'd0, status_idle, status_online};
   wire [31:0] config_value = {26'd0, swizzle_q, 3'd0, format_q};
   wire [31:0] geometry_value = {9'd0, meta_rows_m1_q, 8'd0, tile_rows_m1_q};
+  wire [31:0] control_value = {31'd0, enable_q};
   wire [2:0]  counter_index = read_word[2:0];
 
   always @(*) begin
@@ -263,6 +284,7 @@ module ogu_ctrl (
       ADDR_CONFIG:   read_value = config_value;
       ADDR_GEOMETRY: read_value = geometry_value;
       ADDR_STATUS:   read_value = status_value;
+      ADDR_CONTROL:  read_value = control_value;
       10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E: read_value = counter_value[counter_index];
       default:       read_value = 32'd0;
     endcase

@@ -8,6 +8,7 @@ module ogu_meta (
   input  [63:0]      smem_meta_data,
   output reg         meta_ready,
 
+  input              cfg_enable_next,
   input              cfg_format,
   input  [1:0]       cfg_swizzle,
   input  [6:0]       cfg_meta_rows_m1,
@@ -153,7 +154,7 @@ module ogu_meta (
       fifo_write <= 1'b0;
       count_meta_words <= 1'b0;
     end else begin
-      meta_ready <= room & ~(next_index_zero & busy_next[next_tile]);
+      meta_ready <= room & ~(next_index_zero & busy_next[next_tile]) & cfg_enable_next;
       input_valid <= accept;
       count_meta_words <= input_valid;
       busy <= busy_next;

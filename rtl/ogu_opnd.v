@@ -98,7 +98,7 @@ module ogu_opnd #(
     .gclk    (read_gclk)
   );
 
-  // Cleared in reset so that the port holds zero until the first read
+  // The synchronous clear is what holds tc_rd_data at zero through a core reset
   always @(posedge read_gclk) begin
     if (core_rst) begin
       read_register <= 512'd0;
@@ -107,6 +107,6 @@ module ogu_opnd #(
     end
   end
 
-  assign tc_rd_data = read_register & {512{core_rst_n}};
+  assign tc_rd_data = read_register;
 
 endmodule

@@ -1,4 +1,4 @@
-// Two-flop reset synchronizer, asserted asynchronously and released on clk.
+// Two-flop reset synchronizer that times both edges of its reset input to clk.
 module ogu_reset_sync (
   input  clk,
   input  rst_n_in,
@@ -8,14 +8,10 @@ module ogu_reset_sync (
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assertion is registered like release, so every flop of the domain enters reset at the same edge
+  always @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   assign rst_n_out = stage2;

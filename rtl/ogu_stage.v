@@ -9,6 +9,7 @@ module ogu_stage (
   input  [511:0]     smem_tile_data,
   output reg         tile_ready,
 
+  input              cfg_enable_next,
   input  [7:0]       cfg_tile_rows_m1,
   input              retire_valid,
 
@@ -151,7 +152,7 @@ module ogu_stage (
       count_beats_written <= 1'b0;
       count_beats_dropped <= 1'b0;
     end else begin
-      tile_ready <= room;
+      tile_ready <= room & cfg_enable_next;
       input_valid <= accept;
       count <= count + {1'b0, push} - {1'b0, pop};
       if (reserve_next && candidate_row == 8'd0) begin

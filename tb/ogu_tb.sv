@@ -16,6 +16,7 @@ module ogu_tb;
   localparam logic [11:0] GEOMETRY_ADDR = 12'h008;
   localparam logic [11:0] STATUS_ADDR = 12'h00C;
   localparam logic [11:0] CLEAR_ADDR = 12'h010;
+  localparam logic [11:0] CONTROL_ADDR = 12'h014;
   localparam logic [11:0] ROWS_ISSUED_ADDR = 12'h020;
   localparam logic [11:0] BEATS_WRITTEN_ADDR = 12'h024;
   localparam logic [11:0] BEATS_DROPPED_ADDR = 12'h028;
@@ -329,7 +330,16 @@ module ogu_tb;
   bit early_config = 0;
   bit extra_release = 0;
   int tile_stop_row = FOREVER;  // no beat from this row on
+  int meta_stop_word = FOREVER; // no metadata word from this index on
   bit tile_gap = 0;             // leave the tile link idle for one cycle
+
+  // CONTROL.ENABLE as far as the bench knows it
+  bit enable_off = 1;           // known 0, so both north readies must be low
+  bit enable_on = 0;            // known 1
+  int enable_on_cycle = 0;
+  int enable_off_cycle = FOREVER;
+  bit enable_tile_held = 0;     // a beat was waiting when ENABLE was written to 1
+  bit enable_meta_held = 0;
 
   // counts since the last counter clear
   int count_rows = 0;
@@ -376,6 +386,13 @@ module ogu_tb;
   int last_verified_row = 0;
   int checked_rows = 0;
   int probe_count = 0;
+  int up_cycle = 0;
+
+  // issue and read of each metadata word
+  int issue_ring [MAX_WORDS] = '{default: 0};
+  int issue_cycle [MAX_WORDS] = '{default: 0};
+  bit row_read [MAX_WORDS] = '{default: 0};
+  bit row_read_zero [MAX_WORDS] = '{default: 0};
 
   function automatic void clear_plans();
     for (int i = 0; i < HISTORY; i++) begin
@@ -439,9 +456,28 @@ module ogu_tb;
       if (!rst_n && (smem_tile_ready || smem_meta_ready)) fail("a link ready is high during core reset");
       if (tc_issue_valid) fail("tc_issue_valid during core reset");
       if (!rst_n && tc_online) fail("tc_online during core reset");
-      if (!rst_n && reset_edges >= 2 && tc_rd_data !== '0) fail("tc_rd_data is not zero during core reset");
+      // The assertion passes both synchronizer stages, so the read register clears at the third edge
+      if (!rst_n && reset_edges >= 4 && tc_rd_data !== '0) fail("tc_rd_data is not zero during core reset");
+      // The AXI readies follow the timed reset through an axi_clk register, one axi_clk cycle late at most
+      if (reset_edges >= 5 && !tc_online && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail("an AXI ready is high while the core domain is in reset");
       tile_fire = 0;
       meta_fire = 0;
+    end
+
+    // north links against CONTROL.ENABLE
+    if (!enable_off && !enable_on && cycle >= enable_off_cycle) begin
+      enable_off = 1;
+      enable_off_cycle = FOREVER;
+    end
+    if (enable_off && (smem_tile_ready || smem_meta_ready)) fail("a north ready is high while CONTROL.ENABLE is 0");
+    if (enable_tile_held && tile_fire) enable_tile_held = 0;
+    if (enable_meta_held && meta_fire) enable_meta_held = 0;
+    if (enable_on && cycle > enable_on_cycle + 3 && (enable_tile_held || enable_meta_held)) begin
+      fail($sformatf("a %s offered before CONTROL.ENABLE was written is not taken in the cycle after the write",
+                     enable_tile_held ? "tile beat" : "metadata word"));
+      enable_tile_held = 0;
+      enable_meta_held = 0;
     end
 
     if (ever_up) begin
@@ -477,6 +513,12 @@ module ogu_tb;
                   && tile_row <= word_last_row(meta_words[index], group_format[group]))))
             fail($sformatf("row %0d issued before tile row %0d arrived", index - phase_first_word,
                            word_last_row(meta_words[index], group_format[group])));
+          if (word_last_row(meta_words[index], group_format[group]) < 0
+              && (tile_group < group || (tile_group == group && tile_row == 0)))
+            fail($sformatf("row %0d with an all-zero bitmap issued before row 0 of its tile arrived",
+                           index - phase_first_word));
+          issue_ring[index] = int'(tc_issue_row);
+          issue_cycle[index] = cycle;
           slot = (cycle + 6) % HISTORY;
           plan_valid[slot] = 1;
           plan_row[slot] = int'(tc_issue_row);
@@ -503,7 +545,7 @@ module ogu_tb;
 
       // A tile's first metadata word may wait only while its buffer still holds an earlier tile.
       // Later words may also wait for the decoder, which reads the same single-port buffer.
-      if (smem_meta_valid && !smem_meta_ready) begin
+      if (smem_meta_valid && !smem_meta_ready && enable_on) begin
         meta_stall_cycles++;
         meta_wait++;
       end else begin
@@ -526,7 +568,7 @@ module ogu_tb;
       end
 
       // tile link, which may stall for long only while row 0 waits for the previous tile
-      if (smem_tile_valid && !smem_tile_ready) begin
+      if (smem_tile_valid && !smem_tile_ready && enable_on) begin
         tile_stall_cycles++;
         tile_wait++;
       end else begin
@@ -574,6 +616,8 @@ module ogu_tb;
                          read_row[slot], index - phase_first_word, tc_rd_data, expected));
         end
         if (read_kind[slot] == 0) begin
+          row_read[index] = 1;
+          row_read_zero[index] = tc_rd_data === '0;
           shadow[read_row[slot]] = expected_rows[index];
           shadow_valid[read_row[slot]] = 1;
           last_verified_row = read_row[slot];
@@ -636,7 +680,7 @@ module ogu_tb;
   task automatic present_meta();
     int group;
     if (meta_pending) return;
-    if (meta_index >= phase_end_word) return;
+    if (meta_index >= phase_end_word || meta_index >= meta_stop_word) return;
     group = word_group[meta_index];
     if (meta_index == group_first_word[group]) begin
       if (!config_ready[group] || group > meta_gate_group) return;
@@ -703,10 +747,11 @@ module ogu_tb;
     core_up = 1;
     ever_up = 1;
     quiet = 0;
+    up_cycle = cycle;
     if (cycle - release_cycle > 4) fail($sformatf("tc_online rose %0d edges after rst_n", cycle - release_cycle));
     if (!first_cycle_access) return;
 
-    // every core port in this cycle
+    // every core port in this cycle, the north links held until CONTROL.ENABLE is written
     if (leftover_beat) begin
       smem_tile_row = 8'd77;
       smem_tile_data = tile_beat(16'hFFFF, 77);
@@ -753,8 +798,7 @@ module ogu_tb;
       scan_in = random32();
       if (first_cycle_pending) begin
         first_cycle_pending = 0;
-        if (!tile_fire) fail("tile beat not taken in the first cycle after reset");
-        if (!meta_fire) fail("metadata word not taken in the first cycle after reset");
+        if (tile_fire || meta_fire) fail("a north link took a transfer in the first cycle after reset, with CONTROL.ENABLE 0");
       end
       if (!core_up && tc_online && rst_n) begin
         first_cycle();
@@ -772,14 +816,18 @@ module ogu_tb;
   end
 
   // CORE RESET
-  // Asserts rst_n at a point inside a clk cycle with every valid held high, then releases it.
-  task automatic core_reset(real fraction, int hold, bit access, bit leftover);
-    @(posedge clk);
-    #(fraction * period_ns);
+  // Asserts rst_n with every core valid held high. The AXI readies may stay high until the timed
+  // reset has reached the axi_clk registers, which the core monitor checks.
+  task automatic assert_core_reset();
     rst_n = 1'b0;
     core_up = 0;
     core_reset_asserted = 1;
     reset_edges = 0;
+    enable_off = 1;
+    enable_on = 0;
+    enable_off_cycle = FOREVER;
+    enable_tile_held = 0;
+    enable_meta_held = 0;
     smem_tile_valid = 1'b1;
     smem_meta_valid = 1'b1;
     tc_release = 1'b1;
@@ -788,10 +836,9 @@ module ogu_tb;
     #0.001;
     if (smem_tile_ready || smem_meta_ready || tc_issue_valid || tc_online)
       fail("a core handshake output stays high after rst_n falls");
-    if (s_axil_awready || s_axil_wready || s_axil_arready)
-      fail("an AXI ready stays high after rst_n falls");
-    repeat (hold) @(posedge clk);
-    #(0.3 * period_ns);
+  endtask
+
+  task automatic release_core_reset(bit access, bit leftover);
     smem_tile_valid = 1'b0;
     smem_meta_valid = 1'b0;
     tc_release = 1'b0;
@@ -801,6 +848,16 @@ module ogu_tb;
     release_cycle = cycle;
     rst_n = 1'b1;
     wait (core_up);
+  endtask
+
+  // Asserts rst_n at a point inside a clk cycle, then releases it.
+  task automatic core_reset(real fraction, int hold, bit access, bit leftover);
+    @(posedge clk);
+    #(fraction * period_ns);
+    assert_core_reset();
+    repeat (hold) @(posedge clk);
+    #(0.3 * period_ns);
+    release_core_reset(access, leftover);
   endtask
 
   `include "ogu_tb_axi.svh"

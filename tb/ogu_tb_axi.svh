@@ -23,6 +23,12 @@
   int beats_at_ar = 0;
   int rows_at_aw = 0;
   int rows_at_b = 0;
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  int write_accepts = 0;       // writes with both address and data taken
+  int write_responses = 0;
+  bit response_seen = 0;
 
   // AXI MONITOR
   always @(posedge axi_clk) begin : axi_monitor
@@ -35,9 +41,6 @@
     if (axi_ever_up && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
                                    s_axil_arready, s_axil_rvalid, s_axil_rdata, s_axil_rresp}))
       fail("unknown value on an AXI output");
-
-    if (!rst_n && (s_axil_awready || s_axil_wready || s_axil_arready))
-      fail("an AXI ready is high during core reset");
 
     if (axi_reset_asserted) begin
       if (!axi_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
@@ -52,6 +55,7 @@
       address_taken = 0;
       data_taken = 0;
       read_taken = 0;
+      response_seen = 0;
       b_waiting = 0;
       r_waiting = 0;
     end else begin
@@ -66,10 +70,25 @@
         if (address_taken) fail("second write address taken before the response");
         address_taken = 1;
         rows_at_aw = count_rows;
+        write_address = s_axil_awaddr;
       end
       if (w_fire) begin
         if (data_taken) fail("second write data taken before the response");
         data_taken = 1;
+        write_data = s_axil_wdata;
+        write_strobe = s_axil_wstrb;
+      end
+      if ((aw_fire || w_fire) && address_taken && data_taken) begin
+        write_accepts++;
+        if (write_address[11:2] == CONTROL_ADDR[11:2] && write_strobe[0]) begin
+          if (enable_off && write_data[0]) begin
+            enable_tile_held = smem_tile_valid;
+            enable_meta_held = smem_meta_valid;
+          end
+          enable_off = 0;
+          enable_on = 0;
+          enable_off_cycle = FOREVER;
+        end
       end
       if (ar_fire) begin
         if (read_taken) fail("second read address taken before the data");
@@ -77,11 +96,26 @@
         ar_cycle = cycle;
         beats_at_ar = count_written;
       end
+      // bvalid rises only once the register holds the value. Both readies are registered, so they may
+      // follow a write of 0 one cycle later.
+      if (s_axil_bvalid && address_taken && data_taken && !response_seen) begin
+        response_seen = 1;
+        if (write_address[11:2] == CONTROL_ADDR[11:2] && write_strobe[0] && s_axil_bresp === OKAY) begin
+          if (write_data[0]) begin
+            enable_on = 1;
+            enable_on_cycle = cycle;
+          end else begin
+            enable_off_cycle = cycle + 2;
+          end
+        end
+      end
       if (b_fire) begin
         last_bresp = s_axil_bresp;
         address_taken = 0;
         data_taken = 0;
         rows_at_b = count_rows;
+        write_responses++;
+        response_seen = 0;
       end
       if (r_fire) begin
         last_rresp = s_axil_rresp;
@@ -258,6 +292,14 @@
       fail($sformatf("%s reads %h, expected %h under mask %h", name, data, expected, mask));
   endtask
 
+  // Every write whose address and data were both taken is answered once, unless an AXI reset dropped it.
+  task automatic expect_writes_answered(input string name);
+    while (write_busy) axi_step();
+    repeat (2) axi_step();
+    if (write_responses != write_accepts)
+      fail($sformatf("%s: %0d AXI writes taken, %0d answered", name, write_accepts, write_responses));
+  endtask
+
   task automatic expect_range(input logic [11:0] address, input longint low, input longint high, input string name);
     logic [31:0] data;
     read_register(address, data);
@@ -306,7 +348,8 @@
     config_meta_rows = group_meta_rows[g];
   endtask
 
-  // Writes each group's configuration while the unit is idle, then lets its traffic go.
+  // Writes each group's configuration while the unit is idle, then lets its traffic go. The first group
+  // of a phase also needs CONTROL.ENABLE, which a core reset clears, after its configuration.
   task automatic prepare_groups(int number);
     for (int g = phase_first_group; g < phase_end_group; g++) begin
       if (phase != number) return;
@@ -326,6 +369,8 @@
         if (phase != number) return;
         write_config(g);
       end
+      if (phase != number) return;
+      if (g == phase_first_group) write_register(CONTROL_ADDR, 32'h1);
       config_ready[g] = 1;
     end
   endtask

@@ -66,6 +66,7 @@
     expect_register(BEATS_DROPPED_ADDR, '1, count_dropped, "BEATS_DROPPED");
     expect_register(STATUS_ADDR, 32'h0000_7F03, 32'h0000_4003, "STATUS after the traffic");
     if (checked_rows == 0) fail("no operand row was read");
+    expect_writes_answered("after the traffic");
   endtask
 
   task automatic report_rate(string name);
@@ -120,7 +121,34 @@
     read_register(ID_ADDR, data);
   endtask
 
-  // Bank conflicts from a resident tile, one tile at a time, with the counters read around each.
+  function automatic int zero_rows_in(int g);
+    int count;
+    count = 0;
+    for (int w = group_first_word[g]; w < group_end_word[g]; w++) begin
+      if (word_last_row(meta_words[w], group_format[g]) < 0) count++;
+    end
+    return count;
+  endfunction
+
+  // Each row with an all-zero bitmap issues once, in its own ring row, and reads back as zeros.
+  task automatic check_zero_rows(int g);
+    int row;
+    for (int w = group_first_word[g]; w < group_end_word[g]; w++) begin
+      if (word_last_row(meta_words[w], group_format[g]) >= 0) continue;
+      row = w - phase_first_word;
+      if (!row_read[w] || !row_read_zero[w])
+        fail($sformatf("row %0d with an all-zero bitmap did not read back as zeros", row));
+      if (issue_ring[w] != row % RING)
+        fail($sformatf("row %0d with an all-zero bitmap issued in ring row %0d", row, issue_ring[w]));
+      if (w > phase_first_word && issue_cycle[w] <= issue_cycle[w - 1])
+        fail($sformatf("row %0d with an all-zero bitmap has no tc_issue_valid of its own", row));
+      if (w + 1 < group_end_word[g] && issue_ring[w + 1] != (row + 1) % RING)
+        fail($sformatf("row %0d after an all-zero row issued in ring row %0d", row + 1, issue_ring[w + 1]));
+    end
+  endtask
+
+  // Bank conflicts from a resident tile, one tile at a time, with the counters read around each. Tiles
+  // with all-zero rows are gathered with releases held, so the credits that their rows took can be read.
   task automatic test_conflict();
     logic [31:0] conflict_before;
     logic [31:0] conflict_after;
@@ -130,22 +158,55 @@
     int ideal;
     int ceiling;
     int ideal_full;
+    int zero_rows;
+    bit all_zero;
     tile_first = 1;
     probe_reads = 1;
     release_percent = 70;
     tile_bubble = 10;
     meta_gate_group = -1;
+    for (int g = phase_end_group - 1; g > phase_first_group; g--) begin
+      if (zero_rows_in(g) == group_meta_rows[g]) tile_gate_group = g - 1;
+    end
     fork
       prepare_groups(0);
     join_none
     for (int g = phase_first_group; g < phase_end_group; g++) begin
-      `WAIT_CYCLES_UNTIL(tile_group > g && cycle > tile_last_cycle[g] + 12, 2000, "tile not sent")
-      read_register(CONFLICT_ADDR, conflict_before);
-      read_register(WINDOW_FULL_ADDR, full_before);
-      start = cycle;
-      meta_gate_group = g;
+      zero_rows = zero_rows_in(g);
+      all_zero = zero_rows == group_meta_rows[g];
+      if (zero_rows > 0) begin
+        `WAIT_CYCLES_UNTIL(group_issued(g - 1) && release_due == 0 && released == issued, 2000,
+                           "rows before a tile with all-zero rows not released")
+        release_hold = 1;
+      end
+      if (all_zero) begin
+        // metadata first, so that the rows wait for row 0 of their own tile
+        `WAIT_CYCLES_UNTIL(config_ready[g] && tile_group == g, 2000, "tile of all-zero rows not configured")
+        tile_first = 0;
+        meta_gate_group = g;
+        `WAIT_CYCLES_UNTIL(meta_index == group_end_word[g], 2000, "metadata of all-zero rows not taken")
+        repeat (30) @(posedge clk);
+        if (issued != group_first_word[g] - phase_first_word)
+          fail("a row with an all-zero bitmap issued before row 0 of its tile was sent");
+        read_register(CONFLICT_ADDR, conflict_before);
+        read_register(WINDOW_FULL_ADDR, full_before);
+        start = cycle;
+        tile_gate_group = FOREVER;
+      end else begin
+        `WAIT_CYCLES_UNTIL(tile_group > g && cycle > tile_last_cycle[g] + 12, 2000, "tile not sent")
+        read_register(CONFLICT_ADDR, conflict_before);
+        read_register(WINDOW_FULL_ADDR, full_before);
+        start = cycle;
+        meta_gate_group = g;
+      end
       wait_group(g, 2000);
       repeat (8) @(posedge clk);
+      if (zero_rows > 0) begin
+        expect_register(STATUS_ADDR, 32'h0000_7F00, (RING - (issued - released)) << 8,
+                        $sformatf("STATUS credits after tile %0d with %0d all-zero rows", g - phase_first_group, zero_rows));
+        check_zero_rows(g);
+        release_hold = 0;
+      end
       read_register(CONFLICT_ADDR, conflict_after);
       read_register(WINDOW_FULL_ADDR, full_after);
       ideal = int'(group_stats[g][15:0]);
@@ -168,25 +229,73 @@
   endtask
 
   // Tiles streamed against gathers: bubbles, dropped beats, back-to-back tiles, a tile ahead of
-  // its metadata and rows gathered while their tile is still arriving.
+  // its metadata and rows gathered while their tile is still arriving. The last four tiles meet at
+  // their boundaries: metadata of the next tile ahead of its first beat, then the first beat of the
+  // next tile ahead of the last words of the current one.
   task automatic test_stream();
+    int ahead;
+    int behind;
+    int sent;
+    int beats_held;
+    ahead = phase_end_group - 4;
+    behind = phase_end_group - 2;
     tile_bubble = 30;
     meta_bubble = 10;
     bad_beat_percent = 3;
     release_percent = 80;
     meta_gate_group = phase_first_group + 1;
+    tile_gate_group = ahead - 1;
     fork
       prepare_groups(0);
     join_none
     `WAIT_CYCLES_UNTIL(tile_group == phase_first_group + 3, 4000, "tile 2 not sent")
     repeat (30) @(posedge clk);
     if (tile_row > 2 || tile_group != phase_first_group + 3) fail("tile 3 went on before tile 2 had metadata");
-    meta_gate_group = FOREVER;
+    meta_gate_group = ahead - 1;
     `WAIT_CYCLES_UNTIL(tile_group == phase_first_group + 3 && tile_row >= 20, 4000, "tile 3 not sent")
     tile_pause_until = cycle + 60;
-    wait_phase(12000);
-    end_checks();
+    wait_group(ahead - 1, 12000);
     if (count_dropped == 0) fail("no beat was dropped");
+    bad_beat_percent = 0;
+
+    // FP8 tile written whole, then its metadata and the next tile's, whose first row reads row 5
+    tile_gate_group = ahead;
+    `WAIT_CYCLES_UNTIL(tile_group > ahead, 2000, "first FP8 tile not sent")
+    meta_gate_group = ahead + 1;
+    `WAIT_CYCLES_UNTIL(meta_index == group_end_word[ahead + 1] && group_issued(ahead), 2000,
+                       "metadata of the two FP8 tiles not taken")
+    repeat (40) @(posedge clk);
+    if (issued != group_end_word[ahead] - phase_first_word)
+      fail("a row of the next tile issued with only the previous tile in the staging banks");
+    tile_gate_group = ahead + 1;
+    tile_stop_row = 5;
+    `WAIT_CYCLES_UNTIL(tile_group == ahead + 1 && tile_row == 5, 2000, "rows 0 to 4 of the next tile not sent")
+    repeat (30) @(posedge clk);
+    if (issued != group_end_word[ahead] - phase_first_word)
+      fail("a row of the next tile that reads row 5 issued before that tile's row 5 was sent");
+    tile_stop_row = FOREVER;
+    wait_group(ahead + 1, 2000);
+
+    // BF16 tile sent whole with its last three words held back, then the next tile's beats
+    meta_stop_word = group_end_word[behind] - 3;
+    meta_gate_group = behind;
+    tile_gate_group = behind;
+    `WAIT_CYCLES_UNTIL(tile_group > behind && meta_index == meta_stop_word
+                       && issued == meta_stop_word - phase_first_word, 2000, "BF16 tile not gathered up to its last words")
+    repeat (8) @(posedge clk);
+    sent = count_written;
+    tile_gate_group = behind + 1;
+    repeat (40) @(posedge clk);
+    beats_held = tile_group > behind + 1 ? group_tile_rows[behind + 1] : tile_row;
+    if (beats_held > 2)
+      fail($sformatf("%0d beats of the next tile taken while the current tile still has words to come", beats_held));
+    expect_register(BEATS_WRITTEN_ADDR, '1, sent,
+                    "BEATS_WRITTEN with the next tile waiting for the last words of the current tile");
+    if (issued != meta_stop_word - phase_first_word) fail("a row issued without its metadata word");
+    meta_stop_word = FOREVER;
+    meta_gate_group = FOREVER;
+    wait_phase(6000);
+    end_checks();
   endtask
 
   // Credits exhausted, both links held off by the unit, slow and bursty releases.
@@ -378,12 +487,13 @@
     expect_register(WINDOW_FULL_ADDR, '1, 0, "WINDOW_FULL_CYCLES after reset");
     expect_register(CREDIT_STALL_ADDR, '1, 0, "CREDIT_STALL_CYCLES after reset");
     expect_register(META_WORDS_ADDR, '1, 0, "META_WORDS after reset");
+    expect_register(CONTROL_ADDR, '1, 0, "CONTROL after reset");
     read_register(CLEAR_ADDR, data);
 
     // unmapped addresses
     for (int i = 0; i < 8; i++) begin
       logic [11:0] address;
-      address = (i == 0) ? 12'h014 : (i == 1) ? 12'h018 : (i == 2) ? 12'h01C : (i == 3) ? 12'h03C
+      address = (i == 0) ? 12'h044 : (i == 1) ? 12'h018 : (i == 2) ? 12'h01C : (i == 3) ? 12'h03C
               : (i == 4) ? 12'h040 : (i == 5) ? 12'h100 : (i == 6) ? 12'h800 : 12'hFFC;
       read_register(address, data, SLVERR);
       if (data !== 0) fail($sformatf("unmapped read of %h returned %h", address, data));
@@ -412,6 +522,12 @@
     expect_register(GEOMETRY_ADDR, GEOMETRY_FIELDS, 32'h0011_0077, "GEOMETRY after a byte 0 write");
     write_register(GEOMETRY_ADDR, 32'hFF00_FF00, 4'hA);
     expect_register(GEOMETRY_ADDR, GEOMETRY_FIELDS, 32'h0011_0077, "GEOMETRY after a write of bytes 1 and 3");
+    write_register(CONTROL_ADDR, 32'hFFFF_FFFF);
+    expect_register(CONTROL_ADDR, '1, 32'h1, "CONTROL after a full write");
+    write_register(CONTROL_ADDR, 32'h0, 4'h0);
+    expect_register(CONTROL_ADDR, '1, 32'h1, "CONTROL after a write without strobes");
+    write_register(CONTROL_ADDR, 32'hFFFF_FF00, 4'hF);
+    expect_register(CONTROL_ADDR, '1, 32'h0, "CONTROL after a write of 0 to ENABLE");
 
     // read-only registers ignore writes
     write_register(ID_ADDR, 32'h1234_5678);
@@ -483,9 +599,17 @@
     expect_register(WINDOW_FULL_ADDR, '1, 0, "WINDOW_FULL_CYCLES after a clear");
     expect_register(META_WORDS_ADDR, '1, 0, "META_WORDS after a clear");
 
-    // a clear in the middle of the last tile's gathers
+    // ENABLE cleared with nothing in flight, then the last tile offered on both links
+    write_register(CONTROL_ADDR, 32'h0);
     meta_gate_group = FOREVER;
     tile_gate_group = FOREVER;
+    repeat (40) @(posedge clk);
+    if (!tile_pending || !meta_pending) fail("the last tile was not offered");
+    if (tile_group != phase_first_group + 2 || tile_row != 0 || meta_index != group_first_word[phase_first_group + 2])
+      fail("a north link took a transfer after CONTROL.ENABLE was written to 0");
+    write_register(CONTROL_ADDR, 32'h1);
+
+    // a clear in the middle of the last tile's gathers
     `WAIT_CYCLES_UNTIL(issued >= group_first_word[phase_first_group + 2] - phase_first_word + 4, 2000,
                        "last tile not gathering")
     write_register(CLEAR_ADDR, 32'h1);
@@ -504,13 +628,31 @@
     release_hold = 1;
   endtask
 
+  // AXI traffic that has no effect on the core: writes to ID, writes to CONFIG without strobes and ID reads.
+  bit axi_traffic_on = 0;
+
+  task automatic axi_traffic_writes();
+    logic [1:0] response;
+    while (axi_traffic_on) begin
+      if (chance(50)) axi_write(ID_ADDR, random32(), 4'hF, below(3), response);
+      else axi_write(CONFIG_ADDR, random32(), 4'h0, below(3), response);
+      if (response !== OKAY) fail($sformatf("write across a core reset answered %b", response));
+    end
+  endtask
+
+  task automatic axi_traffic_reads();
+    logic [31:0] data;
+    logic [1:0] response;
+    while (axi_traffic_on) begin
+      axi_read(ID_ADDR, data, response);
+      if (data !== ID_VALUE || response !== OKAY) fail("ID read across a core reset");
+      repeat (below(2)) axi_step();
+    end
+  endtask
+
   // With stalled set, the reset waits until every credit is out and no row has issued for 16
   // cycles, so every row written before it is known and read back afterwards.
   task automatic reset_in_traffic(real fraction, int tile_rows_sent, bit leftover, bit stalled = 0);
-    int next;
-    next = phase_end_group;
-    if (needs_default(next)) fail("the first tile after a reset must use the reset configuration");
-    config_ready[next] = 1;
     if (stalled) begin
       `WAIT_CYCLES_UNTIL(issued - released == RING && cycle - last_issue_cycle >= 16, 4000,
                          "credit ring not used up before the reset")
@@ -518,24 +660,124 @@
       `WAIT_CYCLES_UNTIL(tile_row >= tile_rows_sent && issued - released >= 20, 4000,
                          "no point with a half-sent tile and rows outstanding")
     end
+    axi_traffic_on = 1;
+    fork
+      axi_traffic_writes();
+      axi_traffic_reads();
+    join_none
+    repeat (2 + below(6)) @(posedge clk);
+    core_reset(fraction, 6, 1, leftover);
     fork
       begin
-        logic [31:0] data;
-        logic [1:0] response;
-        repeat (1) @(posedge clk);
-        axi_read(ID_ADDR, data, response);
-        if (data !== ID_VALUE || response !== OKAY) fail("ID read across a core reset");
+        repeat (20) @(posedge clk);
+        axi_traffic_on = 0;
       end
     join_none
-    core_reset(fraction, 6, 1, leftover);
     config_defaults();
     release_hold = 0;
+    meta_stop_word = FOREVER;
   endtask
 
-  function automatic bit needs_default(int g);
-    return g >= group_count || group_format[g] != 0 || group_swizzle[g] != 0
-      || group_tile_rows[g] != 256 || group_meta_rows[g] != 128;
-  endfunction
+  // An AXI write to CONFIG across a core reset with no traffic. Kinds 0 and 3 have the address taken
+  // before rst_n falls, and the data offered five edges into the reset (0), once the readies must be
+  // low, or at the first axi_clk edge (3). Kind 1 is taken whole at the edge before rst_n falls, and
+  // kind 2 is offered just after rst_n falls, before the timed reset reaches the AXI readies.
+  task automatic write_across_core_reset(int kind);
+    logic [31:0] value;
+    int answers;
+    int edges;
+    int data_cycle;
+    bit address_done;
+    bit data_done;
+    bit address_first;
+    logic [31:0] data;
+    value = (kind == 0) ? 32'h0000_0021 : (kind == 1) ? 32'h0000_0031 : (kind == 2) ? 32'h0000_0010 : 32'h0000_0001;
+    address_first = kind == 0 || kind == 3;
+    data_cycle = FOREVER;
+    while (write_busy) axi_step();
+    write_busy = 1;
+    answers = write_responses;
+    address_done = 0;
+    data_done = 0;
+    s_axil_awaddr = CONFIG_ADDR;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    if (kind == 2) begin
+      @(posedge axi_clk);
+      #(0.3 * period_ns);
+      assert_core_reset();
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      axi_step();
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = kind == 1;
+      edges = 0;
+      do begin
+        axi_step();
+        if (aw_fire) begin
+          address_done = 1;
+          s_axil_awvalid = 1'b0;
+        end
+        if (w_fire) begin
+          data_done = 1;
+          s_axil_wvalid = 1'b0;
+        end
+        edges++;
+      end while (!(address_done && (data_done || address_first)) && edges < 20);
+      if (address_first) begin
+        @(posedge clk);
+        #(0.6 * period_ns);
+      end
+      assert_core_reset();
+      if (kind == 0) repeat (5) @(posedge clk);
+      if (address_first) begin
+        axi_step();
+        s_axil_wvalid = 1'b1;
+      end
+    end
+    fork
+      begin
+        repeat (12) @(posedge clk);
+        #(0.3 * period_ns);
+        release_core_reset(0, 0);
+      end
+    join_none
+    s_axil_bready = 1'b1;
+    edges = 0;
+    while (!(address_done && data_done && core_up && write_responses != answers) && edges < 100) begin
+      axi_step();
+      if (aw_fire) begin
+        address_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        data_done = 1;
+        data_cycle = cycle;
+        s_axil_wvalid = 1'b0;
+      end
+      edges++;
+    end
+    repeat (10) axi_step();
+    s_axil_bready = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    write_busy = 0;
+    if (!core_up) wait (core_up);
+    if (kind == 0 && data_cycle < up_cycle)
+      fail($sformatf("write data taken %0d cycles before tc_online rose after a core reset", up_cycle - data_cycle));
+    if (write_responses - answers != 1 || last_bresp !== OKAY)
+      fail($sformatf("CONFIG write across a core reset (kind %0d) answered %0d times, last %b",
+                     kind, write_responses - answers, last_bresp));
+    read_register(CONFIG_ADDR, data);
+    if (kind == 1 && (data & CONFIG_FIELDS) === 0) begin
+      $display("CONFIG write taken at the edge before rst_n fell was performed before the timed reset and cleared by it");
+    end else if ((data & CONFIG_FIELDS) !== value) begin
+      fail($sformatf("CONFIG reads %h after a write across a core reset (kind %0d), expected %h", data, kind, value));
+    end
+    expect_register(GEOMETRY_ADDR, GEOMETRY_FIELDS, 32'h007F00FF, "GEOMETRY after a CONFIG write across a core reset");
+    expect_register(CONTROL_ADDR, '1, 0, "CONTROL after a CONFIG write across a core reset");
+  endtask
 
   task automatic test_core_reset();
     logic [31:0] data;
@@ -547,19 +789,32 @@
     hold_releases_when(20);
     wait_group(phase_first_group, 3000);
     `WAIT_CYCLES_UNTIL(tile_group == phase_first_group + 1, 3000, "tile 1 not started")
-    reset_in_traffic(0.35, 30, 0);
+    reset_in_traffic(0.35, 30, 1);
     expect_register(STATUS_ADDR, 32'h0000_0001, 32'h0000_0001, "STATUS after a core reset");
     expect_register(CONFIG_ADDR, CONFIG_FIELDS, 0, "CONFIG after a core reset");
     expect_register(GEOMETRY_ADDR, GEOMETRY_FIELDS, 32'h007F00FF, "GEOMETRY after a core reset");
+    expect_register(CONTROL_ADDR, '1, 0, "CONTROL after a core reset");
 
-    // tile writes take the banks whenever a beat waits, so bubbles let the gathers keep up
+    // Rows 0 to 99 of a 256-row tile sent and later metadata held back at the reset. Tile writes take
+    // the banks whenever a beat waits, so bubbles let the gathers keep up.
     tile_bubble = 50;
+    meta_stop_word = phase_first_word + 60;
     fork
       prepare_groups(1);
     join_none
     hold_releases_when(10);
-    reset_in_traffic(0.8, 120, 1);
+    reset_in_traffic(0.8, 100, 0);
 
+    // row 0 and the first word offered since the first cycle, refused until ENABLE
+    repeat (40) @(posedge clk);
+    if (!tile_pending || !meta_pending || tile_row != 0 || meta_index != phase_first_word)
+      fail("a north link took a transfer after a core reset before CONTROL.ENABLE was written");
+    expect_register(CONTROL_ADDR, '1, 0, "CONTROL after a core reset in mid-tile");
+    expect_register(STATUS_ADDR, 32'h0000_7F03, 32'h0000_4003, "STATUS with the north links offered before ENABLE");
+    expect_register(BEATS_WRITTEN_ADDR, '1, 0, "BEATS_WRITTEN before ENABLE");
+    expect_register(META_WORDS_ADDR, '1, 0, "META_WORDS before ENABLE");
+    if (!needs_config(phase_first_group) || group_tile_rows[phase_first_group] == 256 || group_swizzle[phase_first_group] == 0)
+      fail("the tile after the mid-tile reset must have its own geometry and swizzle");
     fork
       prepare_groups(2);
     join_none
@@ -579,6 +834,106 @@
     release_hold = 0;
     wait_phase(6000);
     end_checks();
+
+    // CONFIG writes across a core reset with the unit idle
+    for (int kind = 0; kind < 4; kind++) write_across_core_reset(kind);
+    expect_writes_answered("after the CONFIG writes across core resets");
+  endtask
+
+  // Asserts axi_rst_n with every AXI valid and ready held high. A write in flight is dropped.
+  task automatic assert_axi_reset();
+    axi_rst_n = 1'b0;
+    axi_reset_asserted = 1;
+    axi_reset_serial++;
+    write_responses = write_accepts;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    #0.001;
+    if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+      fail("an AXI ready or valid stays high after axi_rst_n falls");
+  endtask
+
+  task automatic release_axi_reset();
+    int edges;
+    repeat (3) @(posedge axi_clk);
+    #(0.3 * period_ns);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    axi_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      axi_step();
+      edges++;
+      if (edges > 4) begin
+        fail("s_axil_awready did not rise within four axi_clk edges of axi_rst_n");
+        break;
+      end
+    end while (!s_axil_awready);
+    axi_reset_asserted = 0;
+  endtask
+
+  // AXI reset at a point inside an axi_clk cycle while a write of a new value to CONFIG or GEOMETRY is
+  // offered, or just after it was taken. The register then holds its old value or the whole new one,
+  // and no other register changes. The old values are written back before the next tile starts.
+  task automatic axi_reset_in_write(real fraction, logic [11:0] address, logic [31:0] value, bit taken);
+    logic [31:0] config_value;
+    logic [31:0] geometry_value;
+    logic [31:0] data;
+    int edges;
+    config_value = (config_swizzle << 4) | config_format;
+    geometry_value = ((config_meta_rows - 1) << 16) | (config_tile_rows - 1);
+    while (write_busy || read_busy) axi_step();
+    write_busy = 1;
+    read_busy = 1;
+    if (taken) begin
+      axi_step();
+    end else begin
+      @(posedge axi_clk);
+      #0.001;
+    end
+    s_axil_awaddr = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    if (taken) begin
+      edges = 0;
+      do begin
+        @(posedge axi_clk);
+        #0.001;
+        if (aw_fire) s_axil_awvalid = 1'b0;
+        if (w_fire) s_axil_wvalid = 1'b0;
+        edges++;
+      end while ((s_axil_awvalid || s_axil_wvalid) && edges < 20);
+      if (edges >= 20) fail("write before an AXI reset not taken");
+      #(fraction * 2.0 * period_ns - 0.001);
+    end else begin
+      #(fraction * 2.0 * period_ns - 0.001);
+    end
+    assert_axi_reset();
+    release_axi_reset();
+    write_busy = 0;
+    read_busy = 0;
+
+    read_register(CONFIG_ADDR, data);
+    if ((data & CONFIG_FIELDS) !== config_value
+        && !(address == CONFIG_ADDR && (data & CONFIG_FIELDS) === (value & CONFIG_FIELDS)))
+      fail($sformatf("CONFIG reads %h after an AXI reset in a write of %h to %h, old value %h",
+                     data, value, address, config_value));
+    if ((data & CONFIG_FIELDS) !== config_value) write_register(CONFIG_ADDR, config_value);
+    read_register(GEOMETRY_ADDR, data);
+    if ((data & GEOMETRY_FIELDS) !== geometry_value
+        && !(address == GEOMETRY_ADDR && (data & GEOMETRY_FIELDS) === (value & GEOMETRY_FIELDS)))
+      fail($sformatf("GEOMETRY reads %h after an AXI reset in a write of %h to %h, old value %h",
+                     data, value, address, geometry_value));
+    if ((data & GEOMETRY_FIELDS) !== geometry_value) write_register(GEOMETRY_ADDR, geometry_value);
+    expect_register(CONTROL_ADDR, '1, 32'h1, "CONTROL after an AXI reset");
   endtask
 
   // AXI reset alone, in mid-traffic, at several points within a clk cycle.
@@ -610,37 +965,10 @@
     @(posedge axi_clk);
     if (odd_edge) @(posedge clk);
     #(fraction * period_ns);
-    axi_rst_n = 1'b0;
-    axi_reset_asserted = 1;
-    axi_reset_serial++;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    s_axil_arvalid = 1'b1;
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
-    #0.001;
-    if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
-      fail("an AXI ready or valid stays high after axi_rst_n falls");
-    repeat (3) @(posedge axi_clk);
-    #(0.3 * period_ns);
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
-    s_axil_bready = 1'b0;
-    s_axil_rready = 1'b0;
-    axi_rst_n = 1'b1;
+    assert_axi_reset();
+    release_axi_reset();
 
     // the first cycle with awready takes a write and a read
-    edges = 0;
-    do begin
-      axi_step();
-      edges++;
-      if (edges > 4) begin
-        fail("s_axil_awready did not rise within four axi_clk edges of axi_rst_n");
-        break;
-      end
-    end while (!s_axil_awready);
-    axi_reset_asserted = 0;
     s_axil_awaddr = CONFIG_ADDR;
     s_axil_wdata = (config_swizzle << 4) | config_format;
     s_axil_wstrb = 4'hF;
@@ -673,13 +1001,30 @@
   endtask
 
   task automatic test_axi_reset();
+    real fraction;
     release_percent = 90;
     tile_bubble = 10;
+    meta_gate_group = phase_first_group;
+    tile_gate_group = phase_first_group;
     fork
       prepare_groups(0);
     join_none
     `WAIT_CYCLES_UNTIL(issued >= 10, 3000, "no traffic")
     axi_reset(0.2, 0, 0);
+
+    // writes of new values cut by an AXI reset, two in each tile while it gathers
+    for (int g = phase_first_group; g < phase_end_group; g++) begin
+      meta_gate_group = g;
+      tile_gate_group = g;
+      `WAIT_CYCLES_UNTIL(issued >= group_first_word[g] - phase_first_word + 8, 3000, "tile not gathering")
+      for (int i = 0; i < 2; i++) begin
+        fraction = 0.1 + 0.16 * (2 * (g - phase_first_group) + i);
+        if (i == 0) axi_reset_in_write(fraction, CONFIG_ADDR, 32'h0000_0020, g % 2);
+        else axi_reset_in_write(fraction, GEOMETRY_ADDR, 32'h0035_00A7, !(g % 2));
+      end
+    end
+    meta_gate_group = FOREVER;
+    tile_gate_group = FOREVER;
     `WAIT_CYCLES_UNTIL(issued >= 100, 3000, "no traffic after the first AXI reset")
     axi_reset(0.7, 0, 1);
     axi_reset(0.4, 1, 0);

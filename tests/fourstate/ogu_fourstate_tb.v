@@ -150,6 +150,62 @@ module ogu_fourstate_tb;
     end
   endtask
 
+  // CONTROL.ENABLE written with the only known address and data of the run. The link readies are
+  // ANDed with it, so they are checked with it set as well as clear.
+  task enable_links;
+    integer waited;
+    begin
+      @(posedge axi_clk);
+      #2;
+      s_axil_awaddr = 12'h014;
+      s_axil_wdata = 32'h0000_0001;
+      s_axil_wstrb = 4'h1;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      waited = 0;
+      while (s_axil_awvalid | s_axil_wvalid) begin
+        @(posedge axi_clk);
+        if (s_axil_awready === 1'b1) begin
+          s_axil_awvalid = 1'b0;
+        end
+        if (s_axil_wready === 1'b1) begin
+          s_axil_wvalid = 1'b0;
+        end
+        #2;
+        waited = waited + 1;
+        if (waited > 20) begin
+          failures = failures + 1;
+          $display("FAIL write to CONTROL not taken (t=%0d ns)", $time);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      s_axil_awaddr = 12'hxxx;
+      s_axil_wdata = 32'hxxxx_xxxx;
+      s_axil_wstrb = 4'hx;
+      waited = 0;
+      while (s_axil_bvalid !== 1'b1 && waited <= 20) begin
+        @(posedge axi_clk);
+        #2;
+        waited = waited + 1;
+      end
+      if (waited > 20) begin
+        failures = failures + 1;
+        $display("FAIL no response to the CONTROL write (t=%0d ns)", $time);
+      end
+      @(posedge axi_clk);
+      #2;
+      s_axil_bready = 1'b0;
+      wait_cycles(2);
+      if (smem_tile_ready !== 1'b1 || smem_meta_ready !== 1'b1) begin
+        failures = failures + 1;
+        $display("FAIL link readies %b %b after ENABLE was set (t=%0d ns)", smem_tile_ready, smem_meta_ready,
+                 $time);
+      end
+    end
+  endtask
+
   // Resets change half way through a clk cycle, away from both clock edges
   task wait_cycles;
     input integer count;
@@ -186,6 +242,8 @@ module ogu_fourstate_tb;
     axi_rst_n = 1'b1;
     wait_cycles(10);
     check_outputs("after both resets");
+    enable_links;
+    check_outputs("with the links enabled");
     wait_cycles(4);
     check_outputs("after 4 idle cycles");
     wait_cycles(16);
@@ -198,6 +256,8 @@ module ogu_fourstate_tb;
     rst_n = 1'b1;
     wait_cycles(10);
     check_outputs("after core reset");
+    enable_links;
+    check_outputs("enabled after core reset");
 
     // AXI reset alone
     axi_rst_n = 1'b0;
