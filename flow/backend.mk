@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: cts grt route gds layout-png views checks slvt utilization channels scan-shift signoff
+.PHONY: cts grt route gds layout-png views checks slvt utilization channels scan-shift reset-fanout-final signoff
 
 # CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE
 cts: place
@@ -39,10 +39,11 @@ layout-png: gds
 	  -rd out=$(FLOW_BUILD)/reports/layout.png -r flow/layout_png.py
 
 # POWER VIEWS
-# Macro Liberty copies without placeholder energy, and the feed points under the pads for the sign-off configuration
+# Macro Liberty copies without placeholder energy, and the feed points under the pads, which are committed in
+# signoff/ogu.power.toml and change only with the die or the grid
 views: route
 	python3 scripts/macro_views.py $(VIEWS)
-	python3 scripts/power_sources.py $(RESULTS)/final.def $(VIEWS)/power_sources.toml
+	python3 scripts/power_sources.py $(RESULTS)/final.def signoff/ogu.power.toml
 
 # OWN CHECKS
 slvt: route
@@ -58,10 +59,13 @@ channels: grt
 scan-shift: route
 	scripts/scan_shift_sim.sh $(RESULTS)/final.v
 
+reset-fanout-final: route
+	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_reset_fanout.tcl
+
 # Every check runs, and the target fails after them if any failed
 checks:
 	@failed=""; \
-	for check in slvt utilization channels scan-shift; do \
+	for check in slvt utilization channels scan-shift reset-fanout-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \

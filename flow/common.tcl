@@ -37,3 +37,12 @@ proc load_stage {odb} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# SCAN ENABLE IN REPAIR
+# scan_en is held at 0 in func and changes only in shift, whose 10 ns period the shift constraints time at
+# sign-off. The flow SDC leaves it free so that shift paths get hold repair, but its setup at 909 ps would
+# have the repair stages spend buffers on 6,000 scan-enable pins that no mode times at that period. Setup
+# from scan_en is therefore left out of the repair after the clock tree.
+proc shift_enable_setup_free {} {
+  set_false_path -setup -from [get_ports scan_en]
+}

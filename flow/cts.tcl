@@ -52,6 +52,7 @@ proc ungated_nets {net} {
 set ::clock_tree_built 1
 set flow_sdc $project_root/constraints/ogu_flow.sdc
 source $flow_sdc
+shift_enable_setup_free
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON THE REGISTER TREE

@@ -39,22 +39,6 @@ foreach inst [$block getInsts] {
 }
 puts "Place: [llength $held] staging read registers held beside their banks' pins"
 
-# CORE RESET SYNCHRONIZER
-# Its output gates every south handshake output and tc_rd_data, 520 ports with 455 ps of output delay
-# (427 ps left), so it is held at the middle of the south edge. Next to the west reset pin its tree
-# took 360 ps. The wire from rst_n has the 909 ps bound of the SDC.
-set core [$block getCoreArea]
-set sync_x [expr {[$core xMin] + ([$core dx] / 2 / [um 0.054]) * [um 0.054]}]
-set sync_y [expr {[$core yMin] + [um 5.4]}]
-foreach stage {stage1 stage2} {
-  set flop [$block findInst "u_core_reset_sync.${stage}\$_DFF_PN0_"]
-  if {$flop eq "NULL"} { error "no core reset synchronizer flop $stage" }
-  $flop setLocation $sync_x $sync_y
-  $flop setPlacementStatus FIRM
-  lappend held $flop
-  set sync_x [expr {$sync_x + [[$flop getMaster] getWidth]}]
-}
-
 # GLOBAL PLACEMENT
 set density [expr {$::env(CORE_UTILIZATION) / 100.0 + 0.15}]
 global_placement -timing_driven -routability_driven -density $density

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage $results/6_cts.odb
+shift_enable_setup_free
 
 set block [ord::get_db_block]
 set start [clock seconds]

@@ -7,15 +7,16 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOP SWAP
 # Yosys maps every flop to DFFHQN, and SDFH of the same drive and threshold is its scan twin. Both have only
-# QN, so the chains invert from stage to stage. The reset synchronizers keep their asynchronous flops and stay
-# out of the chains. Scan inputs are connected when the chains are stitched, after global placement.
+# QN, so the chains invert from stage to stage. The reset synchronizers keep their plain flops and stay out
+# of the chains. Scan inputs are connected when the chains are stitched, after global placement.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master]} {
-    if {![regexp {^u_\w*reset\w*_sync\.} $name]} { error "asynchronous flop $name is no reset synchronizer" }
+  if {[string match DFFASRHQN* $master]} { error "asynchronous flop $name: no flop may have an asynchronous reset" }
+  if {[regexp {^u_\w*reset\w*_sync\.} $name]} {
+    if {![string match DFFHQN* $master]} { error "reset synchronizer flop $name is a $master" }
     lappend kept "$name ($master)"
     continue
   }
@@ -39,7 +40,8 @@ set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {![regexp {^(SDFH|ICG|DFFASRHQN)} [$master getName]]} { lappend plain "[$inst getName] ([$master getName])" }
+  if {[regexp {^(SDFH|ICG)} [$master getName]] || [regexp {^u_\w*reset\w*_sync\.} [$inst getName]]} continue
+  lappend plain "[$inst getName] ([$master getName])"
 }
 puts "Scan: $swapped flops swapped to SDFH, [llength $kept] synchronizer flops kept"
 foreach entry $kept { puts "  kept $entry" }
