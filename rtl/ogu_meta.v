@@ -138,9 +138,13 @@ module ogu_meta (
   wire [2:0] held = {1'b0, fifo_count} + {2'b00, input_valid} + {2'b00, meta_ready} - {2'b00, fill};
   wire       room = held <= 3'd1;
   wire [1:0] busy_clear = {2{retire_valid}} & {retire_tile, ~retire_tile};
-  wire [1:0] busy_next = (busy | ({2{accept & accept_first}} & {accept_tile, ~accept_tile})) & ~busy_clear;
-  wire       next_index_zero = accept ? (accept_index_next == 7'd0) : accept_first;
-  wire       next_tile = accept ? accept_tile_next : accept_tile;
+  // The link's valid arrives late, so both outcomes are formed from registers and valid only picks one
+  wire [1:0] busy_idle = busy & ~busy_clear;
+  wire [1:0] busy_taken = (busy | ({2{accept_first}} & {accept_tile, ~accept_tile})) & ~busy_clear;
+  wire       blocked_idle = accept_first & busy_idle[accept_tile];
+  wire       blocked_taken = (accept_index_next == 7'd0) & busy_taken[accept_tile_next];
+  wire       blocked = accept ? blocked_taken : blocked_idle;
+  wire [1:0] busy_next = accept ? busy_taken : busy_idle;
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -154,7 +158,7 @@ module ogu_meta (
       fifo_write <= 1'b0;
       count_meta_words <= 1'b0;
     end else begin
-      meta_ready <= room & ~(next_index_zero & busy_next[next_tile]) & cfg_enable_next;
+      meta_ready <= room & ~blocked & cfg_enable_next;
       input_valid <= accept;
       count_meta_words <= input_valid;
       busy <= busy_next;
@@ -174,16 +178,20 @@ module ogu_meta (
 
   // BUFFER WRITE DATA
   // The buffers take their write data from a register loaded with the next link head, so that nothing
-  // but the hold buffers lies between a register and the macro data pins. Both candidates for the next
-  // head come from registers, and fill, which settles late, only picks one.
-  wire [63:0] input_word_next = accept ? smem_meta_data : input_word;
-  wire [63:0] head_kept = head_valid ? head_word : input_word_next;
-  wire [63:0] head_after_fill = (fifo_count == 2'd2) ? (fifo_read ? fifo_flat[63:0] : fifo_flat[135:72]) :
-                                ((fifo_count == 2'd1) & input_valid) ? input_word : input_word_next;
+  // but the hold buffers lies between a register and the macro data pins. The head kept or the head after
+  // a fill comes from registers, and the word on the link replaces it only when it becomes the head. The
+  // link's valid is the last select, because its input budget leaves the least time.
+  wire [63:0] head_kept = head_valid ? head_word : input_word;
+  wire [63:0] fifo_second = fifo_read ? fifo_flat[63:0] : fifo_flat[135:72];
+  wire [63:0] head_after_fill = (fifo_count == 2'd2) ? fifo_second : input_word;
+  wire        link_kept = ~head_valid;
+  wire        link_after_fill = (fifo_count != 2'd2) & ~((fifo_count == 2'd1) & input_valid);
+  wire [63:0] head_registered = fill ? head_after_fill : head_kept;
+  wire        take_link = accept & (fill ? link_after_fill : link_kept);
   reg  [63:0] write_word;
 
   always @(posedge clk) begin
-    write_word <= fill ? head_after_fill : head_kept;
+    write_word <= take_link ? smem_meta_data : head_registered;
   end
 
   // BUFFER ARBITRATION

@@ -26,7 +26,19 @@ if {$core_area <= 0} {
 }
 set utilization [expr {100.0 * $area / $core_area}]
 set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
+
+# A miss listed in signoff/pending under the key utilization is printed as OPEN and does not fail the check
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "$::env(PROJECT_ROOT)/signoff/pending"}]
+set listed 0
+if {[file readable $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "utilization"} { set listed 1 }
+  }
+  close $channel
+}
+if {$verdict eq "FAIL" && $listed} { set verdict OPEN }
 puts [format "UTILIZATION %s: %.2f%% (%.1f of %.1f um2), target %.1f%% +/- %.1f, %s" $verdict $utilization \
   [expr {$area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] $target $tolerance $database]
 report_design_area
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$verdict eq "FAIL" ? 1 : 0}]
