@@ -101,6 +101,18 @@ def bf16_conflict(rng, tile_rows, shift):
     return model.encode(random_bitmap(rng, 0.5), [first, first, second, second], model.BF16)
 
 
+def last_row_pair(rng, tile_rows):
+    """BF16 word whose K-blocks share their banks and whose first request reads the tile's last row, so
+    it takes two picks and waits until the whole tile is written."""
+    last = tile_rows - 1
+    second = random_row(rng, tile_rows, last + 2)
+    bitmap = random_bitmap(rng, 0.5)
+    for slot in (1, 3):
+        if rng.random() < 0.5:
+            bitmap &= ~(0xFF << (8 * slot))
+    return model.encode(bitmap, [last, last, second, second], model.BF16)
+
+
 def trailing(rng, fmt, tile_rows, meta_rows, index, spread=3):
     """Word whose rows follow the tile's write front, so it waits for rows being written."""
     front = index * tile_rows // meta_rows
@@ -121,7 +133,7 @@ def trailing_conflict(rng, tile_rows, meta_rows, index):
 # GROUPS AND CASES
 
 class Group:
-    def __init__(self, fmt, swizzle, tile_rows, words, seed, phase=0, pure=False):
+    def __init__(self, fmt, swizzle, tile_rows, words, seed, phase=0, pure=False, soak=False):
         assert 1 <= tile_rows <= 256 and 1 <= len(words) <= 128
         self.fmt = fmt
         self.swizzle = swizzle
@@ -130,6 +142,7 @@ class Group:
         self.seed = seed
         self.phase = phase
         self.pure = pure
+        self.soak = soak
 
     def record(self):
         return ((self.tile_rows - 1)
@@ -138,7 +151,8 @@ class Group:
                 | (self.swizzle << 20)
                 | (self.phase << 24)
                 | (self.seed << 32)
-                | (int(self.pure) << 48))
+                | (int(self.pure) << 48)
+                | (int(self.soak) << 49))
 
 
 def make_groups(name, rng):
@@ -147,10 +161,10 @@ def make_groups(name, rng):
     groups = []
     seed = 0x100
 
-    def add(fmt, swizzle, tile_rows, words, phase=0, pure=False):
+    def add(fmt, swizzle, tile_rows, words, phase=0, pure=False, soak=False):
         nonlocal seed
         seed += 1
-        groups.append(Group(fmt, swizzle, tile_rows, words, seed, phase, pure))
+        groups.append(Group(fmt, swizzle, tile_rows, words, seed, phase, pure, soak))
 
     if name == "workload":
         for _ in range(3):
@@ -231,6 +245,8 @@ def make_groups(name, rng):
     elif name == "axi":
         for _ in range(3):
             add(bf16, model.LINEAR, 16, [any_word(rng, bf16, 16) for _ in range(20)])
+        # repeated by the counter soak, one conflict cycle per row
+        add(bf16, model.ROTATE, 128, [last_row_pair(rng, 128) for _ in range(128)], soak=True)
     elif name == "core_reset":
         for _ in range(2):
             add(bf16, model.XOR, 64, [trailing(rng, bf16, 64, 48, row, 6) for row in range(48)], phase=0)

@@ -126,6 +126,7 @@ module ogu_tb;
   bit trace = 0;
   int errors = 0;
   int cycle = 0;
+  int cycle_limit = MAX_CYCLES;   // watchdog, raised by the counter soak
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
@@ -219,6 +220,7 @@ module ogu_tb;
   int group_phase [MAX_GROUPS] = '{default: 0};
   int group_seed [MAX_GROUPS] = '{default: 0};
   bit group_pure [MAX_GROUPS] = '{default: 0};
+  bit group_soak [MAX_GROUPS] = '{default: 0};   // left out of the phases, repeated by the counter soak
   int group_first_word [MAX_GROUPS] = '{default: 0};
   int group_end_word [MAX_GROUPS] = '{default: 0};
   int word_group [MAX_WORDS] = '{default: 0};
@@ -243,6 +245,7 @@ module ogu_tb;
       group_phase[group_count] = int'(record[31:24]);
       group_seed[group_count] = int'(record[47:32]);
       group_pure[group_count] = record[48];
+      group_soak[group_count] = record[49];
       group_first_word[group_count] = word_count;
       word_count += group_meta_rows[group_count];
       group_end_word[group_count] = word_count;
@@ -284,10 +287,11 @@ module ogu_tb;
     phase_first_group = group_count;
     phase_end_group = group_count;
     for (int g = group_count - 1; g >= 0; g--) begin
-      if (group_phase[g] == number) phase_first_group = g;
+      if (group_phase[g] == number && !group_soak[g]) phase_first_group = g;
     end
     phase_end_group = phase_first_group;
-    while (phase_end_group < group_count && group_phase[phase_end_group] == number) phase_end_group++;
+    while (phase_end_group < group_count && group_phase[phase_end_group] == number && !group_soak[phase_end_group])
+      phase_end_group++;
     phase_first_word = (phase_first_group < group_count) ? group_first_word[phase_first_group] : word_count;
     phase_end_word = (phase_end_group > phase_first_group) ? group_end_word[phase_end_group - 1] : phase_first_word;
   endfunction
@@ -394,6 +398,20 @@ module ogu_tb;
   bit row_read [MAX_WORDS] = '{default: 0};
   bit row_read_zero [MAX_WORDS] = '{default: 0};
 
+  // COUNTER SOAK
+  // The soak group's tile and metadata are sent again and again, and the monitor maps each soak row to
+  // its word of the group.
+  bit soak_on = 0;
+  int soak_group = 0;
+  int soak_tiles = 0;
+  int soak_rows = 0;             // rows issued
+  int soak_words = 0;            // metadata words accepted
+  int soak_beats = 0;            // good beats accepted
+  int soak_beat_limit = 0;       // good beats that the bench may send
+  bit soak_bad = 0;              // send beats with an unexpected row number
+  int soak_stall_first = -1;     // cycle of the issue that took the last credit with releases held
+  int soak_stall_release = -1;   // cycle of the first release after it
+
   function automatic void clear_plans();
     for (int i = 0; i < HISTORY; i++) begin
       plan_valid[i] = 0;
@@ -438,6 +456,35 @@ module ogu_tb;
     return issued == phase_end_word - phase_first_word && release_due == 0 && released == issued
       && tile_group == phase_end_group;
   endfunction
+
+  // Every word of the soak group reads the last row of its tile, so a soak row may issue only once its
+  // whole tile has been taken.
+  task automatic soak_issue();
+    int index;
+    int slot;
+    int tile;
+    tile = soak_rows / group_meta_rows[soak_group];
+    index = group_first_word[soak_group] + soak_rows % group_meta_rows[soak_group];
+    if (soak_rows >= soak_tiles * group_meta_rows[soak_group]) fail("a row issued beyond the soak's metadata");
+    if (int'(tc_issue_row) != issued % RING)
+      fail($sformatf("tc_issue_row %0d, ring order expects %0d", tc_issue_row, issued % RING));
+    if (soak_rows >= soak_words)
+      fail($sformatf("soak row %0d issued before its metadata word was accepted", soak_rows));
+    if (issued + 1 - released > RING)
+      fail($sformatf("row %0d issued with %0d rows unreleased", issued, issued - released));
+    if (soak_beats < (tile + 1) * group_tile_rows[soak_group])
+      fail($sformatf("soak row %0d issued before the last row of soak tile %0d arrived", soak_rows, tile));
+    slot = (cycle + 6) % HISTORY;
+    plan_valid[slot] = 1;
+    plan_row[slot] = int'(tc_issue_row);
+    plan_index[slot] = index;
+    shadow_valid[tc_issue_row] = 0;
+    issued++;
+    soak_rows++;
+    count_rows++;
+    last_issue_cycle = cycle;
+    if (release_hold && issued - released == RING && soak_stall_first < 0) soak_stall_first = cycle;
+  endtask
 
   // CORE MONITOR
   // Samples the core ports at each clk edge, before any register there updates.
@@ -496,7 +543,9 @@ module ogu_tb;
                  cycle, tc_issue_valid, tc_issue_row, meta_fire, tile_fire, smem_tile_row, tc_release);
 
       // issue
-      if (tc_issue_valid) begin
+      if (tc_issue_valid && soak_on) begin
+        soak_issue();
+      end else if (tc_issue_valid) begin
         index = phase_first_word + issued;
         if (index >= phase_end_word) begin
           fail("a row issued beyond the metadata sent");
@@ -551,12 +600,17 @@ module ogu_tb;
       end else begin
         meta_wait = 0;
       end
-      if (meta_wait >= 16 && meta_index < phase_end_word && meta_index == group_first_word[word_group[meta_index]]
+      if (meta_wait >= 16 && !soak_on && meta_index < phase_end_word
+          && meta_index == group_first_word[word_group[meta_index]]
           && cycle - meta_buffer_free(word_group[meta_index]) >= 16) begin
         fail("metadata link held off for 16 cycles with its buffer free");
         meta_wait = 0;
       end
-      if (meta_fire) begin
+      if (meta_fire && soak_on) begin
+        soak_words++;
+        count_meta++;
+        meta_pending = 0;
+      end else if (meta_fire) begin
         group = word_group[meta_index];
         if (group - 2 >= phase_first_group && !group_issued(group - 2))
           fail($sformatf("metadata word of tile %0d accepted while tile %0d still has requests",
@@ -580,12 +634,20 @@ module ogu_tb;
         if (tile_fire) watch_taken++;
         if (watch_gap > watch_longest_gap) watch_longest_gap = watch_gap;
       end
-      if (tile_wait >= 16 && !(tile_group > phase_first_group && tile_row <= 2
+      if (tile_wait >= 16 && !soak_on && !(tile_group > phase_first_group && tile_row <= 2
                                && cycle - group_done_cycle[tile_group - 1] < 16)) begin
         fail("tile link held off for 16 cycles with no tile row 0 waiting");
         tile_wait = 0;
       end
-      if (tile_fire) begin
+      if (tile_fire && soak_on) begin
+        if (tile_good) begin
+          soak_beats++;
+          count_written++;
+        end else begin
+          count_dropped++;
+        end
+        tile_pending = 0;
+      end else if (tile_fire) begin
         if (first_link_cycle < 0) first_link_cycle = cycle;
         if (tile_good) begin
           if (tile_row >= 2 && tile_group > phase_first_group && !group_issued(tile_group - 1))
@@ -611,9 +673,10 @@ module ogu_tb;
         index = read_index[slot];
         expected = (read_kind[slot] == 2) ? shadow[read_row[slot]] : expected_rows[index];
         if (tc_rd_data !== expected) begin
-          fail($sformatf("%s read of ring row %0d (row %0d of the phase) differs: got %h expected %h",
+          fail($sformatf("%s read of ring row %0d (row %0d of the %s) differs: got %h expected %h",
                          read_kind[slot] == 0 ? "operand" : read_kind[slot] == 1 ? "fifth-cycle" : "post-reset",
-                         read_row[slot], index - phase_first_word, tc_rd_data, expected));
+                         read_row[slot], soak_on ? index - group_first_word[soak_group] : index - phase_first_word,
+                         soak_on ? "soak group" : "phase", tc_rd_data, expected));
         end
         if (read_kind[slot] == 0) begin
           row_read[index] = 1;
@@ -636,6 +699,7 @@ module ogu_tb;
         end else begin
           released++;
           if (released > issued) fail("bench released a row that was not issued");
+          if (soak_on && soak_stall_first >= 0 && soak_stall_release < 0) soak_stall_release = cycle;
         end
       end
     end
@@ -688,6 +752,30 @@ module ogu_tb;
     end
     if (chance(meta_bubble)) return;
     smem_meta_data = meta_words[meta_index];
+    meta_pending = 1;
+  endtask
+
+  task automatic present_soak_tile();
+    int row;
+    if (tile_pending) return;
+    if (soak_bad) begin
+      row = 1 + below(255);
+      smem_tile_row = row[7:0];
+      smem_tile_data = tile_beat(16'hFFFF, row);
+      tile_good = 0;
+      tile_pending = 1;
+    end else if (soak_beats < soak_beat_limit) begin
+      row = soak_beats % group_tile_rows[soak_group];
+      smem_tile_row = row[7:0];
+      smem_tile_data = tile_beat(group_seed[soak_group], row);
+      tile_good = 1;
+      tile_pending = 1;
+    end
+  endtask
+
+  task automatic present_soak_meta();
+    if (meta_pending || soak_words >= soak_tiles * group_meta_rows[soak_group]) return;
+    smem_meta_data = meta_words[group_first_word[soak_group] + soak_words % group_meta_rows[soak_group]];
     meta_pending = 1;
   endtask
 
@@ -805,9 +893,11 @@ module ogu_tb;
         first_cycle_pending = first_cycle_access;
         first_cycle_access = 0;
       end else if (core_up) begin
-        present_tile();
+        if (soak_on) present_soak_tile();
+        else present_tile();
         smem_tile_valid = tile_pending;
-        present_meta();
+        if (soak_on) present_soak_meta();
+        else present_meta();
         smem_meta_valid = meta_pending;
         present_read();
         present_release();

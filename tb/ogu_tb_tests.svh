@@ -620,6 +620,112 @@
       fail($sformatf("ROWS_ISSUED %0d after a clear in traffic, expected %0d to %0d",
                      data, total - rows_at_b, total - rows_at_aw));
     expect_register(STATUS_ADDR, 32'h0000_7F03, 32'h0000_4003, "STATUS after the traffic");
+    soak_counters();
+  endtask
+
+  // COUNTER SOAK
+  // Takes every counter past 65,536 events and reads all 32 bits back. Every soak word reads the last
+  // row of its tile and takes two picks, so a tile is written whole before any of its requests enters
+  // the window and each tile adds exactly the model's ideal conflict and window-full cycles. The credit
+  // stall in the first tile adds its own cycles to the window-full count.
+  localparam int SOAK_EVENTS = 65536 + 256;
+  localparam int SOAK_STALL = 65536 + 400;
+
+  task automatic expect_counters(input longint rows, input longint written, input longint dropped,
+                                 input longint conflict, input longint full, input longint stall,
+                                 input longint words, input string name);
+    expect_register(ROWS_ISSUED_ADDR, '1, rows[31:0], {"ROWS_ISSUED ", name});
+    expect_register(BEATS_WRITTEN_ADDR, '1, written[31:0], {"BEATS_WRITTEN ", name});
+    expect_register(BEATS_DROPPED_ADDR, '1, dropped[31:0], {"BEATS_DROPPED ", name});
+    expect_register(CONFLICT_ADDR, '1, conflict[31:0], {"CONFLICT_CYCLES ", name});
+    expect_register(WINDOW_FULL_ADDR, '1, full[31:0], {"WINDOW_FULL_CYCLES ", name});
+    expect_register(CREDIT_STALL_ADDR, '1, stall[31:0], {"CREDIT_STALL_CYCLES ", name});
+    expect_register(META_WORDS_ADDR, '1, words[31:0], {"META_WORDS ", name});
+  endtask
+
+  task automatic soak_counters();
+    int tile_rows;
+    int meta_rows;
+    int ring_start;
+    longint stall;
+    longint conflict;
+    longint full;
+    soak_group = -1;
+    for (int g = group_count - 1; g >= 0; g--) begin
+      if (group_soak[g]) soak_group = g;
+    end
+    if (soak_group < 0) begin
+      fail("no soak group in the case");
+      return;
+    end
+    tile_rows = group_tile_rows[soak_group];
+    meta_rows = group_meta_rows[soak_group];
+    soak_tiles = (SOAK_EVENTS + meta_rows - 1) / meta_rows;
+    if (soak_tiles * tile_rows < SOAK_EVENTS) soak_tiles = (SOAK_EVENTS + tile_rows - 1) / tile_rows;
+
+    // The expected rows hold for the ring rows that the model gave the group, which every repeat keeps
+    ring_start = group_first_word[soak_group] - phase_first_word;
+    if (issued % RING != ring_start % RING)
+      fail($sformatf("soak starts in ring row %0d, its expected rows in ring row %0d",
+                     issued % RING, ring_start % RING));
+    if (meta_rows % RING != 0)
+      fail($sformatf("soak group of %0d rows, so its repeats do not keep the ring rows of its expected rows",
+                     meta_rows));
+
+    wait_idle();
+    if (needs_config(soak_group)) write_config(soak_group);
+    write_register(CONTROL_ADDR, 32'h1);
+    write_register(CLEAR_ADDR, 32'h1);
+    count_rows = 0;
+    count_meta = 0;
+    count_written = 0;
+    count_dropped = 0;
+    expect_counters(0, 0, 0, 0, 0, 0, 0, "before the soak");
+
+    // credits used up, then beats with unexpected row numbers while the oldest row waits
+    cycle_limit = cycle + SOAK_STALL + soak_tiles * (tile_rows + 2 * meta_rows + 64) + 4000;
+    release_percent = 100;
+    release_hold = 1;
+    soak_rows = 0;
+    soak_words = 0;
+    soak_beats = 0;
+    soak_beat_limit = tile_rows;
+    soak_stall_first = -1;
+    soak_stall_release = -1;
+    soak_on = 1;
+    `WAIT_CYCLES_UNTIL(soak_stall_first >= 0, 2000, "credit ring not used up in the soak")
+    soak_bad = 1;
+    while (cycle < soak_stall_first + SOAK_STALL - 40) @(posedge clk);
+    soak_bad = 0;
+    if (soak_rows != RING) fail($sformatf("%0d soak rows issued with no release, expected %0d", soak_rows, RING));
+
+    // the next tiles wait behind the stalled one, then every tile runs with free releases
+    soak_beat_limit = soak_tiles * tile_rows;
+    while (cycle < soak_stall_first + SOAK_STALL - 2) @(posedge clk);
+    release_hold = 0;
+    `WAIT_CYCLES_UNTIL(soak_rows == soak_tiles * meta_rows && release_due == 0 && released == issued,
+                       soak_tiles * (tile_rows + 2 * meta_rows + 64),
+                       $sformatf("soak did not finish: %0d of %0d rows issued, %0d beats taken", soak_rows,
+                                 soak_tiles * meta_rows, soak_beats))
+    repeat (8) @(posedge clk);
+
+    stall = soak_stall_release - soak_stall_first + 1;
+    conflict = longint'(soak_tiles) * longint'(group_stats[soak_group][15:0]);
+    full = longint'(soak_tiles) * longint'(group_stats[soak_group][63:48]) + stall;
+    $display("counter soak: %0d tiles, %0d rows, %0d beats written, %0d dropped, %0d conflict, %0d window-full %s",
+             soak_tiles, count_rows, count_written, count_dropped, conflict, full,
+             $sformatf("and %0d credit-stall cycles", stall));
+    if (count_rows < SOAK_EVENTS || count_meta < SOAK_EVENTS || count_written < SOAK_EVENTS
+        || count_dropped < SOAK_EVENTS || conflict < SOAK_EVENTS || full < SOAK_EVENTS || stall < SOAK_EVENTS)
+      fail($sformatf("a soak count stays below %0d", SOAK_EVENTS));
+    expect_counters(count_rows, count_written, count_dropped, conflict, full, stall, count_meta, "after the soak");
+
+    // a clear with every upper half set
+    write_register(CLEAR_ADDR, 32'h1);
+    expect_counters(0, 0, 0, 0, 0, 0, 0, "after a clear that ends the soak");
+    soak_on = 0;
+    expect_register(STATUS_ADDR, 32'h0000_7F03, 32'h0000_4003, "STATUS after the soak");
+    expect_writes_answered("after the soak");
   endtask
 
   // Core reset alone in mid-traffic, at several points within a clk cycle.
@@ -1108,7 +1214,7 @@
 
   initial begin : watchdog
     #1;
-    repeat (MAX_CYCLES) @(posedge clk);
+    while (cycle < cycle_limit) @(posedge clk);
     fail("watchdog: the run did not end");
     finish_run();
   end
