@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: cts grt route gds layout-png views checks slvt utilization channels scan-shift reset-fanout-final signoff
+.PHONY: cts grt route eco gds handoff layout-png views checks slvt utilization channels scan-shift fourstate reset-fanout-final signoff
 
 # CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE
 cts: place
@@ -21,10 +21,15 @@ route: grt
 	$(call stage,route,$(STAMPS)/grt $(SETTINGS) flow/drt.tcl,\
 	  $(OPENROAD_BATCH) flow/drt.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; })
 
+# Timing ECO on the routed database, and the final views
+eco: route
+	$(call stage,eco,$(STAMPS)/route $(SETTINGS) flow/eco.tcl,\
+	  $(OPENROAD_BATCH) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_eco.log; exit 1; })
+
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written for the results folder
-gds: route
-	$(call stage,gds,$(STAMPS)/route,\
+gds: eco
+	$(call stage,gds,$(STAMPS)/eco,\
 	  mkdir -p $(FLOW_BUILD)/objects && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(KLAYOUT_LYT) --reference-dir $(RESULTS) \
@@ -38,41 +43,51 @@ layout-png: gds
 	klayout -zz -rd gds=$(RESULTS)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd out=$(FLOW_BUILD)/reports/layout.png -r flow/layout_png.py
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC in build/flow/views
+handoff: gds
+	CORNER=slow $(OPENROAD_BATCH) flow/handoff.tcl > $(FLOW_BUILD)/logs/10_handoff_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_handoff_slow.log; exit 1; }
+	CORNER=fast $(OPENROAD_BATCH) flow/handoff.tcl > $(FLOW_BUILD)/logs/10_handoff_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_handoff_fast.log; exit 1; }
+	@ls $(FLOW_BUILD)/views
+
 # POWER VIEWS
 # Macro Liberty copies without placeholder energy, and the feed points under the pads, which are committed in
 # signoff/ogu.power.toml and change only with the die or the grid
-views: route
+views: eco
 	python3 scripts/macro_views.py $(VIEWS)
 	python3 scripts/power_sources.py $(RESULTS)/final.def signoff/ogu.power.toml
 
 # OWN CHECKS
-slvt: route
+slvt: eco
 	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_slvt.tcl
 
-utilization: route
+utilization: eco
 	ODB=$(RESULTS)/5_place.odb $(OPENROAD_BATCH) scripts/check_utilization.tcl
 	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_utilization.tcl
 
 channels: grt
 	ODB=$(RESULTS)/7_grt.odb $(OPENROAD_BATCH) scripts/check_channels.tcl
 
-scan-shift: route
+scan-shift: eco
 	scripts/scan_shift_sim.sh $(RESULTS)/final.v
 
-reset-fanout-final: route
+fourstate:
+	scripts/fourstate_sim.sh
+
+reset-fanout-final: eco
 	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_reset_fanout.tcl
 
 # Every check runs, and the target fails after them if any failed
 checks:
 	@failed=""; \
-	for check in slvt utilization channels scan-shift reset-fanout-final; do \
+	for check in fourstate slvt utilization channels scan-shift reset-fanout-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS"
 
 # SIGN-OFF
-signoff: gds views
+signoff: gds views handoff
 	signoff run signoff/ogu.toml -j $(THREADS) --out $(FLOW_BUILD)/signoff; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

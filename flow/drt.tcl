@@ -31,25 +31,19 @@ foreach inst [$block getInsts] {
 # The ASAP7 technology file carries no antenna rules, so this check has nothing to find
 check_antennas -report_file $reports/8_antennas.txt
 
-write_db $results/8_route.odb
-
 # FILL
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
-# FINAL VIEWS
-# Written before extraction, which drops the router's patches
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/final.v
+write_db $results/8_route.odb
+
+# Extracted after the database is written, since extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/8_route.spef
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
 set report [open $reports/8_route.txt w]
 proc note {channel text} {
   puts $text
@@ -58,8 +52,6 @@ proc note {channel text} {
 note $report [format "Router violations: %d" $violations]
 note $report [format "Macro pins: %d with signal nets, %d without an access point or route" $macro_pins [llength $blind]]
 foreach pin [lrange $blind 0 19] { note $report "  $pin" }
-note $report [format "Setup at slow: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-note $report [format "Hold: WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,9 +59,6 @@ foreach inst [$block getInsts] {
 }
 note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/8_route_setup.txt
-report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_route_setup_end.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/8_route_hold.txt
 
 if {$violations > 0 || [llength $blind] > 0 || ![$block designIsRouted 1]} {
   error "routing is not clean: $violations violations, [llength $blind] macro pins without access"

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $results/8_route.odb
+shift_enable_setup_free
+
+set block [ord::get_db_block]
+set start [clock seconds]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# EXTRACTED TIMING OF THE ROUTED DATABASE
+# The routing stage extracted its database after writing it. Extraction in this session would drop the
+# router's patches from the database that is written below.
+read_spef -corner slow $results/8_route.spef
+read_spef -corner fast $results/8_route.spef
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before [sta::worst_slack -min -corner fast]
+puts [format "ECO: routed, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_eco_setup_before.txt
+
+# TIMING ECO
+# The last misses are repaired on the routed database. Only cells that repair adds, resizes or moves get
+# new wires: their nets lose their routing and the router connects them again.
+set changed_nets 0
+set violations 0
+if {$setup_before < 0 || $hold_before < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 3 -allow_setup_violations
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set changed_nets [dict size $touched]
+  puts "ECO: $changed_nets nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  check_placement -verbose
+  global_connect
+  set violations [drt::detailed_route_num_drvs]
+}
+
+# FINAL VIEWS
+# Written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+
+# REPORTS
+set report [open $reports/8_eco.txt w]
+proc note {channel text} {
+  puts $text
+  puts $channel $text
+}
+note $report [format "Routed: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
+note $report [format "Nets rerouted by the ECO: %d, router violations after it: %d" $changed_nets $violations]
+note $report [format "Final: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+note $report [format "Final: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { incr cells }
+}
+note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/8_final_setup.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_final_setup_end.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/8_final_hold.txt
+
+if {$violations > 0} {
+  error "the ECO left $violations router violations"
+}
