@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: test cases synth floorplan pdn scan global place flow ci-flow check-floorplan reset-fanout early picture clean-flow
+.PHONY: test cases synth floorplan pdn scan global place flow ci-flow check-floorplan reset-fanout macro-views early picture clean-flow
 
 # TESTS
 # The test command: lock, design, bench, mutants and coverage by the sign-off tool
@@ -89,7 +89,11 @@ check-floorplan: place
 reset-fanout: place
 	ODB=$(RESULTS)/5_place.odb $(OPENROAD) scripts/check_reset_fanout.tcl
 
-early: place
+# The sign-off configuration reads the macros' views without their placeholder energy
+macro-views:
+	python3 scripts/macro_views.py build/views
+
+early: place macro-views
 	signoff run signoff/ogu.toml -j $(THREADS) --early $(RESULTS)/5_place.odb --out $(FLOW_BUILD)/early
 
 clean-flow:

@@ -14,11 +14,12 @@ assertions:
 - rows are issued and released in ring order
 - no control output and no bit of ``tc_rd_data`` is unknown after reset
 
-All 12 bench runs pass in ``signoff run --only lock,design,bench,mutants``. The same run catches 28 of 30
-mutants in its full set and 19 of 20 in its control set. Mutants 16, 19 and 95 survive: two add staging or
-metadata reads whose data no output uses, and one changes the bitmap of a window slot that never holds a
-request of that slot number, since a row's requests enter the window in slot order. A coverage
-run of the bench outside sign-off reached 100% of lines and branches.
+All 12 bench runs pass in ``signoff run --only lock,design,bench,mutants,coverage`` (``make test``). The
+same run catches 28 of 30 mutants in its full set and 19 of 20 in its control set, and the runs together
+reach 100% of RTL lines and branches. Mutants 16, 19 and 95 survive. Two of them add a metadata or staging
+read whose data no port sees, since the read register takes the macro output only at the edge after a real
+read. The third changes a bitmap term of window entry 2 for slot 1, which that entry never holds for the
+oldest row, because a row's requests are made one per slot in slot order and the window keeps their order.
 
 .. list-table::
    :header-rows: 1

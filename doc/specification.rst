@@ -240,7 +240,7 @@ Each mode holds ``scan_en`` and ``test_mode`` by case analysis.
 - The four flops of the two reset synchronizers are the only flops without scan. They stay out of the
   chains, and no chain ends on a first stage.
 - Full scan uses 16 chains, and a chain holds flops of one clock only. Chain 0 holds the 80 ``axi_clk``
-  flops. Chains 1 to 15 hold the 5,867 ``clk`` flops, 392 each and 379 in chain 15.
+  flops. Chains 1 to 15 hold the 5,940 ``clk`` flops, 396 each.
 - The chains are stitched after global placement. Each clock's flops are cut into slices across the block,
   and each slice is walked in a serpentine of 10.8 um bands.
 - Every clock gate is an ``ogu_clock_gate`` around an ICG cell whose test enable is ``scan_en``, so every
@@ -257,16 +257,16 @@ the M4 track grid (0.048 um), so macro pins land on tracks.
 
 - Macro area follows from the kit's sizes, 2 x 16.72 x 21.6 + 4 x 16.72 x 84.0 + 8 x 8.36 x 28.0 = 722 +
   5,618 + 1,873 = 8,213 um².
-- At 48%, the synthesized netlist (4,224 um² of standard cells) needs a core of (4,224 + 8,213) / 0.48 =
-  25,910 um². With a 4:1 die, that core is 78.8 um tall.
+- At 48%, the frozen netlist (4,290 um² of standard cells) needs a core of (4,290 + 8,213) / 0.48 =
+  26,048 um². With a 4:1 die, that core is 79.1 um tall (die 333.65 x 83.41 um).
 - An upright staging bank is 84.0 um tall and needs a row above it, so the core must be at least 86.16 um
   tall. The staging banks therefore set the core height at 320 rows (86.40 um).
 - The 4:1 outline then gives a die of 362.88 x 90.72 um and a core of 358.56 x 86.40 um (30,980 um²).
-- Utilization is 40.15% on the synthesized netlist and 43% on the placed design (scan flops, port and repair
+- Utilization is 40.36% on the frozen netlist and 43.0% on the placed design (scan flops, port and repair
   buffers, taps and end caps included).
 
 The specification's 48% is not met, and the miss stands open in ``signoff/pending`` with this reason. At
-this core size, 48% would need about 6,660 um² of standard cells. A narrower core with wider west and east
+this core size, 48% would need about 6,660 um² of standard cells against the netlist's 4,290 um². A narrower core with wider west and east
 margins would reach 48% on paper, but the die area is the same whichever way the spare area is placed,
 because the banks fix the die height and the 4:1 outline its width.
 
@@ -588,42 +588,18 @@ puts its buffers beside the capturing pins, at both corners.
 Placed timing
 ~~~~~~~~~~~~~
 
-Run P6 placed the netlist of the RTL before its last timing changes (slow corner, the derates above, ideal
-clocks, before the clock tree and hold repair). Run C2 placed the current RTL: WNS -15.4 ps in func, on the
-request queue occupancy of ``u_sched`` (18 levels from the queue's read select). The flow's constraints leave
-``scan_en`` free, so that shift paths get hold repair, and time
-its tree of about 6,000 loads at the 909 ps core period.
+Run F2 placed the frozen RTL (slow corner, the derates above, ideal clocks, before the clock tree and hold
+repair): WNS -84.9 ps, all in the pick loop of ``u_sched``, from the bank reservation through the grants and
+the window refill into ``read_select``, ``window`` and ``queue_count`` (about 18 levels). The clock tree's
+repair brought setup to -14.6 ps, and repair on global-route parasitics to +2.0 ps with hold +5.0 ps at the
+fast corner (run F2). Placement alone is a noisy judge of this loop: run F1, on the RTL one change earlier,
+placed at -25.8 ps on the same paths.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 14 28
+The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair. Repair after the clock
+tree leaves out setup from ``scan_en``, because no sign-off mode times it at 909 ps: ``func`` holds it at 0
+and ``shift`` gives it 4,000 ps of the 10 ns period.
 
-   * - Constraints
-     - WNS (ps)
-     - TNS (ps)
-     - Worst endpoints
-   * - flow (``scan_en`` free)
-     - -6.7
-     - -503.8
-     - every failing path ends on the ``SE`` pin of a scan flop
-   * - ``func`` (``scan_en`` and ``test_mode`` at 0)
-     - +0.9
-     - 0
-     - see below
-
-Sign-off times the ``scan_en`` tree only in ``shift``, where its port budget is 4,000 ps of the 10 ns
-period. The tightest functional paths are these:
-
-- ``u_ctrl.gen_counter[*].count_q[30]`` and ``[31]`` (+0.9 ps), the 32-bit increment of each performance
-  counter in one cycle
-- ``u_sched.read_select[*]`` (+1.1 ps), the rotation of the queue's head pointer after the pick and refill
-- ``u_sched.queue_count[*]`` (+3.4 ps, -11.7 ps in run P5), the queue occupancy update behind the pick, 17
-  levels from the bank reservation through the grants and the window refill
-
-Paths through a macro rest on its typical-only view and are estimates. The last two paths above belong to
-the pick loop, which takes nearly the whole cycle rather than the 600 ps planned above. The ``rst_n`` bound
-has 761.6 ps of slack to the core reset synchronizer. Hold at the fast corner is -32.1 ps with ideal clocks,
-and hold repair follows the clock tree.
+Paths through a macro rest on its typical-only view and are estimates.
 
 Size
 ----
@@ -631,11 +607,10 @@ Size
 ``LANES`` is 32, the largest value that the requirements allow, so the design cannot come nearer the first
 estimate of 50,000 placed cells. The datapath is mostly registers and 2:1 or 4:1 selection, which ASAP7 maps
 into few cells. The 32 x 32 crossbar of 16-bit lanes takes about 14,000 cells rather than the 25,000 or so
-that the estimate implied, so the design stays near 35,000 cells before the clock tree. Nothing is added to
-reach the estimate.
+that the estimate implied, so the design stays near 35,000 cells before the clock tree and near 45,000 after
+it. Nothing is added to reach the estimate.
 
-The figures below are from the synthesis of the current RTL (run S3) and its placement (run P6). The first
-synthesis (run S2), on the RTL before a change to ``ogu_meta``, gave 32,784 standard cells.
+The figures below are from run F2 on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -648,49 +623,52 @@ synthesis (run S2), on the RTL before a change to ``ogu_meta``, gave 32,784 stan
      - 32
      - RTL
    * - Standard cells
-     - 32,994, and 14 macros
-     - synthesis
-   * - Standard cells without buffers and ties
-     - 29,967
+     - 33,707, and 14 macros
      - synthesis
    * - Flops
-     - 5,953, six of them in reset synchronizers
+     - 6,024, four of them in reset synchronizers
      - synthesis
    * - Clock gates
      - 51
      - synthesis
    * - Standard-cell area
-     - 4,224 um²
+     - 4,290 um²
      - synthesis
    * - Macro area
      - 8,213 um²
      - kit sizes
    * - Placed standard cells
-     - 34,871
+     - 34,862
      - placement
    * - Taps and end caps
      - 5,010
      - placement
-   * - SLVT share of placed cells
-     - 0.5%
-     - placement
-   * - Design area (cells, taps and macros)
-     - 13,321 um², 43% of the core
-     - placement
+   * - Standard cells after the clock tree and hold repair
+     - 44,651 (8,462 hold buffers)
+     - clock tree
+   * - Standard cells after repair on global route
+     - 44,842
+     - global route
    * - Core
      - 358.56 x 86.40 um
      - floorplan
    * - Die
      - 362.88 x 90.72 um
      - floorplan
-   * - Standard-cell power
-     - about 25 mW
-     - estimate
 
 RTL freeze
 ----------
 
-RTL freeze is not yet declared, so the outline and utilization above are not yet fixed.
+The RTL is frozen at the commit that run F2 synthesized. After freeze an RTL change needs a reason from a
+report, a review finding or a failing test.
+
+- Frozen netlist: 33,707 standard cells (4,290 um²) and 14 macros (8,213 um²), ``LANES`` = 32.
+- The outline that 48% utilization gives on it, with the 4:1 die and the 2.16 um core margins of the
+  floorplan above: core area (4,290 + 8,213) / 0.48 = 26,048 um², die 333.65 x 83.41 um, die area
+  27,831 um².
+- That die cannot hold the staging banks upright (84.0 um tall, with a row above), which need a core at
+  least 86.16 um tall. The implemented outline stays at 362.88 x 90.72 um (die area 32,920 um², core
+  358.56 x 86.40 um), at 43.0% utilization after placement. The miss of 48% stands in ``signoff/pending``.
 
 Change order 1
 --------------

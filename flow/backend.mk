@@ -1,6 +1,5 @@
 # Included by the Makefile after the placement stage, whose variables and stage macro it uses
 OPENROAD_BATCH := openroad -exit -no_init -threads $(THREADS)
-VIEWS := $(CURDIR)/build/views
 KLAYOUT_LYT := $(FLOW_BUILD)/objects/klayout.lyt
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -53,8 +52,7 @@ handoff: gds
 # POWER VIEWS
 # Macro Liberty copies without placeholder energy, and the feed points under the pads, which are committed in
 # signoff/ogu.power.toml and change only with the die or the grid
-views: eco
-	python3 scripts/macro_views.py $(VIEWS)
+views: eco macro-views
 	python3 scripts/power_sources.py $(RESULTS)/final.def signoff/ogu.power.toml
 
 # OWN CHECKS

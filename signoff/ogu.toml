@@ -35,6 +35,37 @@ model = ["tb/models/fakeregfile_64x64.v"]
 lib = "build/views/fakeregfile_64x64.lib"
 
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, decoded from address bits 11 to 2"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the protection attributes do not change a register access"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[1]", "s_axil_wstrb[3]"]
+reason = "no writable field lies in bytes 1 and 3 of any register"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable field uses bits 15 to 8 or 31 to 23 of the write data"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan needs only scan_en: every flop is a scan flop or a synchronizer, and every clock gate takes scan_en as its test enable, so test_mode is only held by case analysis in each mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
