@@ -68,6 +68,9 @@ set_output_delay {*}$core_clock -min 0 $test_outputs
 # WEST RESETS
 # rst_n changes at any time and is sampled by its synchronizer for assertion and release, so it has no cycle
 # budget. Its wire to the synchronizer and the reset gating of the handshake outputs is bounded to one core period instead.
+# The synchronizer's first stage is a data pin, which the timer takes as unconstrained unless the port has
+# a clock. The bound below replaces the cycle budget that this delay would give.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
 # A bound to an output port has that port's output delay taken off, so the gated handshake outputs get the
 # core period plus their output delay, which leaves the 909 ps to the port itself.
@@ -78,6 +81,7 @@ set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n changes at any time and is sampled by the AXI synchronizer, so its wire is bounded to one
 # core period, the shorter of the two periods, in place of a cycle budget.
+set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports axi_rst_n]
 # The gated AXI outputs get the core period plus their 900 ps output delay, as for rst_n above
 set_max_delay -ignore_clock_latency [expr {909 + 900}] -from [get_ports axi_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]

@@ -59,19 +59,6 @@ set_output_delay {*}$axi_clock -max $port_budget $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # RESETS
-# rst_n changes at any time and is sampled by its synchronizer for assertion and release, so it has no cycle
-# budget. Its wire to the synchronizer and the reset gating of the handshake outputs is bounded to the functional core period.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
-# A bound to an output port has that port's output delay taken off, so the gated handshake outputs get the
-# functional core period plus their output delay, which leaves the 909 ps to the port itself.
-set_max_delay -ignore_clock_latency [expr {909 + $port_budget}] -from [get_ports rst_n] -to [get_ports {smem_tile_ready smem_meta_ready tc_issue_valid tc_online}]
-# A hold check on rst_n has no meaning because it never meets a clock edge in a fixed relation.
-set_false_path -hold -from [get_ports rst_n]
-
-# axi_rst_n changes at any time and is sampled by the AXI synchronizer, so its wire is bounded to the
-# functional core period in place of a cycle budget.
-set_max_delay -ignore_clock_latency 909 -from [get_ports axi_rst_n]
-# The gated AXI outputs get the functional core period plus their output delay, as for rst_n above
-set_max_delay -ignore_clock_latency [expr {909 + $port_budget}] -from [get_ports axi_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
-# A hold check on axi_rst_n has no meaning because it never meets a clock edge in a fixed relation.
-set_false_path -hold -from [get_ports axi_rst_n]
+# Both resets are held inactive while the chains shift, so that the synchronizers, which are not on a chain,
+# keep their outputs. Function times the reset ports.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]

@@ -233,7 +233,8 @@ Modes and scan
      - 10 ns each
      - every port 40% of the period each way
 
-Each mode holds ``scan_en`` and ``test_mode`` by case analysis.
+Each mode holds ``scan_en`` and ``test_mode`` by case analysis, and ``shift`` also holds ``rst_n`` and
+``axi_rst_n`` high, since the reset synchronizers are not on a chain.
 
 - Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the ``SDFH`` scan flop of the same
   drive and threshold. Both have only a ``QN`` output, so the data inverts at every stage of a chain.
