@@ -17,12 +17,46 @@ set hold_before [sta::worst_slack -min -corner fast]
 puts [format "ECO: routed, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
 report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_eco_setup_before.txt
 
+# ROUTER MARKERS LEFT BY DETAILED ROUTING
+# The routing stage counts them in its report, and the router lists them with their nets
+set channel [open $reports/8_route.txt]
+if {![regexp {Router violations: (\d+)} [read $channel] -> markers]} { error "no router count in 8_route.txt" }
+close $channel
+set marked {}
+set listing [expr {$markers > 0 ? [read [open $reports/8_route_drc.rpt]] : ""}]
+foreach name [regexp -all -inline {net:(\S+)} $listing] {
+  if {[string match net:* $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "router marker on net $name, which the database does not have" }
+  dict set marked $name $net
+}
+if {$markers > 0 && [dict size $marked] == 0} { error "$markers router markers, but none names a net" }
+
+# A marker that the router kept through all its iterations needs room: the nets of the cells within 3 um of
+# it are rerouted too
+set dbu [$block getDbUnitsPerMicron]
+foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $listing] {
+  lassign [list [expr {($x1 - 3.0) * $dbu}] [expr {($y1 - 3.0) * $dbu}] [expr {($x2 + 3.0) * $dbu}] \
+    [expr {($y2 + 3.0) * $dbu}]] left bottom right top
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$bbox xMax] < $left || [$bbox xMin] > $right || [$bbox yMax] < $bottom ||
+        [$bbox yMin] > $top} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] $net }
+    }
+  }
+}
+puts "ECO: $markers router markers on [dict size $marked] nets"
+
 # TIMING ECO
 # The last misses are repaired on the routed database. Only cells that repair adds, resizes or moves get
-# new wires: their nets lose their routing and the router connects them again.
+# new wires: their nets lose their routing and the router connects them again, with the nets that carry
+# router markers.
 set changed_nets 0
 set violations 0
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -30,11 +64,11 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 3 -allow_setup_violations
+  if {$setup_before < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
+  if {$hold_before < 0} { repair_timing -hold -hold_margin 3 -allow_setup_violations }
   detailed_placement
 
-  set touched {}
+  set touched $marked
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -50,8 +84,11 @@ if {$setup_before < 0 || $hold_before < 0} {
   puts "ECO: $changed_nets nets rerouted"
   global_route -end_incremental
   detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set fill_cells {}
+  foreach vt {L R SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$vt }
+  }
+  filler_placement $fill_cells
   check_placement -verbose
   global_connect
   set violations [drt::detailed_route_num_drvs]
