@@ -135,9 +135,9 @@ oldest row, because a row's requests are made one per slot in slot order and the
      - A written power budget of about 60 mW. Feed points are 16 um pads on a 30 um checkerboard. Sign-off
        reads run-time copies of the macro views without the placeholder energy, so each macro counts once at
        the specification's figure.
-     - ``signoff run --only power,ir`` on the first routed database with the workload's activity, at 2% or
-       less per rail. Not yet run.
-     - open: ``signoff run --only power,ir`` not run, no routed database
+     - The power and IR checks of the sign-off run on the first routed database (run F2), with the
+       workload's activity, at 2% or less per rail.
+     - passed on run F2: 1.72% on VDD and 1.96% on VSS, fed at 140 and 130 points under 36 pads
    * - R12
      - A fakeram turned by 90 degrees has its pins on a horizontal edge. M4 runs horizontally only and the
        macro's M4 obstruction covers the pin column, so no pin has a clean access point and routing fails.
@@ -145,8 +145,9 @@ oldest row, because a row's requests are made one per slot in slot order and the
      - Staging banks and metadata buffers stand upright. The floorplan places the staging banks in pairs
        around shared channels on either side of a centre that holds the crossbar and the operand banks.
      - The first global and detailed route, with no pin-access error on any macro pin and a clean grid
-       check. Not yet run.
-     - open: routing has not finished
+       check. Run F2: every one of the 3,008 macro signal pins has an access point and a routed net, and
+       the router reported no pin-access error.
+     - passed on run F2 (``flow/drt.tcl``); grid in the sign-off run of F2
    * - R13
      - A 12 um gap between operand banks gets no tap cell, so cells placed there break the tap rule.
      - blocks a check
