@@ -124,7 +124,11 @@ Sign-off
     SIGNOFF FAIL ogu (not signed off): 24 passed; failed: routing, slack, clocks, electrical; not applicable:
     frozen, antenna, rebuilt, levels, faults, record
 
-The pending list was written while this run went on, so it ended in FAIL rather than OPEN. @RERUN@
+The pending list was written while this run went on, so it ended in FAIL rather than OPEN. A second whole
+run on the same database, with the list in place, gave the same items and figures and ended in::
+
+    SIGNOFF OPEN ogu (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
 
 The worst paths:
 
