@@ -66,7 +66,20 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   global_route -start_incremental
   if {$setup_before < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
   if {$hold_before < 0} { repair_timing -hold -hold_margin 3 -allow_setup_violations }
+
+  # Only new and resized cells may move: every cell that kept its master is locked while they are legalized,
+  # so that the router has as few nets to connect again as the repair allows
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
   set touched $marked
   foreach inst [$block getInsts] {

@@ -153,10 +153,38 @@ proc port_net {name} {
   return $bterm
 }
 
+# PORT BUFFERS OF THE CHAINS
+# The ports were buffered before the chains existed, so each chain gets its own buffer beside each of its two
+# ports: the scan input port drives only that buffer, and the scan output port is driven only by one. The
+# buffers are kept from removal by later repair, which may still add buffers after them.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {bterm name} {
+  global block port_buffer_master
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} { error "port [$bterm getName] has no pin" }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
 set index 0
 foreach chain $chains {
   lassign $chain clock walk
-  set previous [[port_net "scan_in\[$index\]"] getNet]
+  set scan_in [port_net "scan_in\[$index\]"]
+  set port_in [$scan_in getNet]
+  if {$port_in eq "NULL"} {
+    set port_in [odb::dbNet_create $block scan_in_port_$index]
+    $scan_in connect $port_in
+  }
+  set buffer [port_buffer $scan_in scan_in_buffer_$index]
+  [$buffer findITerm A] connect $port_in
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm Y] connect $previous
   foreach inst $walk {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -171,7 +199,11 @@ foreach chain $chains {
   set scan_out [port_net "scan_out\[$index\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [port_buffer $scan_out scan_out_buffer_$index]
+  [$buffer findITerm A] connect $previous
+  set port_out [odb::dbNet_create $block scan_out_port_$index]
+  [$buffer findITerm Y] connect $port_out
+  $scan_out connect $port_out
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {
@@ -184,6 +216,15 @@ foreach chain $chains {
   }
   puts [format "Scan chain %2d: %-8s %4d flops" $index $clock [llength $walk]]
   incr index
+}
+
+# Every scan port meets exactly one buffer
+foreach name [lsort [lmap bterm [$block getBTerms] { $bterm getName }]] {
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "scan port $name meets [llength $iterms] pins, not one buffer"
+  }
 }
 
 # Every scan input left without a chain would float

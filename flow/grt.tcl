@@ -21,14 +21,18 @@ if {[catch {tee -file $reports/7_congestion.txt [list global_route -congestion_r
 estimate_parasitics -global_routing
 puts [format "GRT: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-repair_design
+# The slew and load limits get a margin of 10%, since the extracted wires of the routed block come out
+# longer than global routing estimates
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Margins for detailed routing: in run F2 the extracted routed block lost 3.8 ps of setup and 13.2 ps of hold
+# at the fast corner against these global-route estimates
+repair_timing -setup -setup_margin 8 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
