@@ -168,7 +168,6 @@ proc port_buffer {bterm name} {
   set buffer [odb::dbInst_create $block $port_buffer_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   return $buffer
 }
 
@@ -185,6 +184,7 @@ foreach chain $chains {
   [$buffer findITerm A] connect $port_in
   set previous [odb::dbNet_create $block scan_in_buffered_$index]
   [$buffer findITerm Y] connect $previous
+  $buffer setDoNotTouch 1
   foreach inst $walk {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -204,6 +204,7 @@ foreach chain $chains {
   set port_out [odb::dbNet_create $block scan_out_port_$index]
   [$buffer findITerm Y] connect $port_out
   $scan_out connect $port_out
+  $buffer setDoNotTouch 1
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {

@@ -24,7 +24,13 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
 # ROUTED DESIGN
 read_db $results/final.odb
 set ::clock_tree_built 1
+# The constraints are read without their driving cells, since the timing model would count the driving
+# cell's delay into every arc from an input and the level above times its own drivers
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
 read_sdc $project_root/constraints/ogu_func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
 read_spef $results/final.spef
 
 # VIEWS
