@@ -155,8 +155,9 @@ proc port_net {name} {
 
 # PORT BUFFERS OF THE CHAINS
 # The ports were buffered before the chains existed, so each chain gets its own buffer beside each of its two
-# ports: the scan input port drives only that buffer, and the scan output port is driven only by one. The
-# buffers are kept from removal by later repair, which may still add buffers after them.
+# ports: the scan input port drives only that buffer, and the scan output port is driven only by one. They are
+# not marked dont-touch, since repair then fails on a net that one of them loads (RSZ-3006); repair resizes
+# them and may add buffers behind them, and sign-off checks that each port still meets a buffer.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 proc port_buffer {bterm name} {
   global block port_buffer_master
@@ -184,7 +185,6 @@ foreach chain $chains {
   [$buffer findITerm A] connect $port_in
   set previous [odb::dbNet_create $block scan_in_buffered_$index]
   [$buffer findITerm Y] connect $previous
-  $buffer setDoNotTouch 1
   foreach inst $walk {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -204,7 +204,6 @@ foreach chain $chains {
   set port_out [odb::dbNet_create $block scan_out_port_$index]
   [$buffer findITerm Y] connect $port_out
   $scan_out connect $port_out
-  $buffer setDoNotTouch 1
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {
