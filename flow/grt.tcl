@@ -50,18 +50,25 @@ proc slow_slew {pin} {
 }
 
 set buffered 0
+set sink_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach pin [clock_sink_pins] {
   if {[slow_slew $pin] <= 60.0} continue
-  set driver [clock_driver $pin]
-  if {$driver eq ""} continue
   set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
   lassign [$sink getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
-    -buffer_name clock_sink_buffer_$buffered -net_name clock_sink_net_$buffered \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set buffer [odb::dbInst_create $block $sink_buffer_master clock_sink_buffer_$buffered]
+  set output [odb::dbNet_create $block clock_sink_net_$buffered]
+  $output setSigType CLOCK
+  $sink disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $sink connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "GRT: %s at %.1f ps gets a clock buffer" [get_full_name $pin] [slow_slew $pin]]
   incr buffered
 }
+global_connect
 
 proc port_registers {} {
   set excluded {scan_en test_mode rst_n axi_rst_n clk axi_clk}
@@ -75,9 +82,13 @@ proc port_registers {} {
     if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
   }
   set cells {}
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
-    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
-    if {[string match SDFH* [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
+  # Each search's paths are read before the next search, which frees them
+  foreach {side ports} [list -from $inputs -to $outputs] {
+    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+      if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+      if {[string match SDFH* [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
+    }
   }
   return [lmap name [dict keys $cells] { get_pins $name/CLK }]
 }
