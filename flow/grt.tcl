@@ -24,6 +24,8 @@ if {[catch {tee -file $reports/7_congestion.txt [list global_route -congestion_r
 # late at slow. On global-route parasitics at slow, a clock pin over 60 ps gets a buffer beside it, and a
 # port register more than 30 ps late gets the clock buffers of its last two levels one size up.
 estimate_parasitics -global_routing
+# The router follows the edits below as an incremental route
+global_route -start_incremental
 set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_upsize [dict create {*}$clock_upsize]
 proc clock_driver {pin} {
@@ -131,7 +133,6 @@ dict for {name inst} $drivers {
   }
 }
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/7_congestion_clock.rpt
 estimate_parasitics -global_routing
 set over 0
