@@ -191,6 +191,52 @@ puts [format "CTS: %d buffers delay the axi_clk root by %.1f ps of %.1f ps wante
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps of slew at typical. In run F2 one flop hung 89 um from its driver on
+# a trunk net (75.5 ps at typical). A clock pin over 60 ps at slow gets a buffer of its own beside it.
+proc clock_sink_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach inst [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      dict set pins [get_full_name $inst]/CLK [get_pins [get_full_name $inst]/CLK]
+    }
+  }
+  return [dict values $pins]
+}
+proc slow_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set buffered 0
+set sink_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach pin [clock_sink_pins] {
+  set slew [slow_slew $pin]
+  if {$slew <= 60.0} continue
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  lassign [$sink getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $sink_buffer_master clock_sink_buffer_$buffered]
+  set output [odb::dbNet_create $block clock_sink_net_$buffered]
+  $output setSigType CLOCK
+  $sink disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $sink connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS: %s at %.1f ps gets a clock buffer" [get_full_name $pin] $slew]
+  incr buffered
+}
+detailed_placement
+estimate_parasitics -placement
+set over 0
+foreach pin [clock_sink_pins] {
+  if {[slow_slew $pin] > 60.0} { incr over }
+}
+puts "CTS: $buffered clock pins buffered; $over still over 60 ps at slow"
+
 # REPAIR
 # Setup is repaired at the slow corner, hold at both with a margin for routing. Every macro input needs 55 ps
 # of hold, which takes about five plain buffers at the fast corner, so the kit's delay cells are let in.
