@@ -111,10 +111,14 @@ place_macro -macro_name [lindex $staging 2] -location [list $pair_b $core_bottom
 place_macro -macro_name [lindex $staging 3] -location [list [expr {$pair_b + $staging_width + $channel_width}] $core_bottom] -orientation R0
 
 # METADATA BUFFERS
-# Stacked against the east edge with their pins facing the decoder
+# Stacked against the east edge with their pins facing the decoder. Both have pins on their west edge down to
+# its corner, so they stand four rows apart: abutting, the lowest pin of buffer 1 lay within M4 spacing of
+# buffer 0's obstruction, and the router kept that marker through all its iterations (runs F2 and F3). The
+# gap is blocked below.
 set meta_x [expr {$core_right - $staging_width}]
+set meta_gap [expr {4 * 0.27}]
 place_macro -macro_name [lindex $metadata 0] -location [list $meta_x $core_bottom] -orientation R0
-place_macro -macro_name [lindex $metadata 1] -location [list $meta_x [expr {$core_bottom + 21.6}]] -orientation R0
+place_macro -macro_name [lindex $metadata 1] -location [list $meta_x [expr {$core_bottom + 21.6 + $meta_gap}]] -orientation R0
 
 # OPERAND BANKS
 # Back-to-back pairs above the read-port registers, bank 2p with its pins west and bank 2p+1 mirrored
@@ -159,6 +163,7 @@ proc block_gap {x1 y1 x2 y2} {
 }
 
 set minimum_gap 14.0
+block_gap $meta_x [expr {$core_bottom + 21.6}] $core_right [expr {$core_bottom + 21.6 + $meta_gap}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
