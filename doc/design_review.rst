@@ -137,7 +137,8 @@ oldest row, because a row's requests are made one per slot in slot order and the
        the specification's figure.
      - The power and IR checks of the sign-off run on the first routed database (run F2), with the
        workload's activity, at 2% or less per rail.
-     - passed on run F2: 1.72% on VDD and 1.96% on VSS, fed at 140 and 130 points under 36 pads
+     - passed on run F2: 1.72% on VDD and 1.96% on VSS, fed at 140 and 130 points under 36 pads; the
+       same figures on run F3 (``make signoff``)
    * - R12
      - A fakeram turned by 90 degrees has its pins on a horizontal edge. M4 runs horizontally only and the
        macro's M4 obstruction covers the pin column, so no pin has a clean access point and routing fails.
@@ -147,7 +148,10 @@ oldest row, because a row's requests are made one per slot in slot order and the
      - The first global and detailed route, with no pin-access error on any macro pin and a clean grid
        check. Run F2: every one of the 3,008 macro signal pins has an access point and a routed net, and
        the router reported no pin-access error.
-     - passed on run F2 (``flow/drt.tcl``); grid in the sign-off run of F2
+     - passed on runs F2 and F3 (``flow/drt.tcl``); grid in the sign-off runs of F2 and F3. The one router
+       marker left in both lies where the two upright metadata buffers abut, a spacing to buffer 0's
+       obstruction rather than a pin without access; the floorplan now stands them four rows apart,
+       not yet routed (run F4)
    * - R13
      - A 12 um gap between operand banks gets no tap cell, so cells placed there break the tap rule.
      - blocks a check

@@ -150,6 +150,26 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 1 router marker; DRC and LVS pass
      - 44,842 cells
      - :doc:`f2_full_pass`
+   * - F3 ``make signoff`` from a clean checkout
+     - 44a6329
+     - routed, ECO, streamed, hand-off views, whole sign-off run (OPEN), own checks
+     - +7.9 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 1 router marker; DRC and LVS pass
+     - 46,813 cells
+     - :doc:`f3_make_signoff`
+   * - F4 metadata buffers four rows apart
+     - 44a6329
+     - global route; detailed route stopped in its first iteration
+     - -15.8
+     - -167
+     - +12.3
+     - 0
+     -
+     - 47,818 cells
+     - this page
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
@@ -165,7 +185,16 @@ placed setup came out at -15.4 ps in func, again on ``u_sched.queue_count``: the
 queue's read select through the head entries and the take decision (18 levels), which the RTL change did not
 shorten. It stays within the -45 ps criterion and is the first RTL item for the next run.
 
-``layout.png`` is the GDS of run F2 (routed, before its ECO stage), drawn by ``flow/layout_png.py``
+F4 took the floorplan of ad80dbe, in which the two metadata buffers stand four rows apart with a blocked gap,
+from the F3 netlist through placement (``make check-floorplan``, ``make reset-fanout`` and ``make early``
+pass; placed WNS -74.2 ps with ideal clocks), the clock tree and global route on 3 threads. Global route had
+no overflow, but repair left setup 15.8 ps short on ``u_meta.write_word``, the metadata paths beside the
+moved buffer, where F3 met its 8 ps margin. Its detailed route on 10 threads was killed by the kernel's
+out-of-memory handler in its first iteration, while a whole sign-off run of F3 shared the machine, and the
+second attempt, on 8 threads, was stopped in its first iteration to leave the memory to the sign-off run. So whether the gap clears the router marker is not shown yet, and the floorplan change costs
+metadata timing at global route that F3 did not have.
+
+``layout.png`` is the GDS of run F3 (routed, after its ECO stage), drawn by ``flow/layout_png.py``
 (``make layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no
 layout in the kit, so they show as their pin and grid shapes only. ``make picture`` draws the placed
 database by unit instead (``flow/picture.tcl`` and ``flow/picture.py``).

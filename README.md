@@ -7,7 +7,7 @@ decodes each metadata word into segment requests, picks up to four of them a cyc
 and writes the gathered 512-bit row into eight operand register files that the tensor core reads from the
 south, five edges after issue. It is one flat level, `ogu`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Routed layout, run F2](runs/layout.png)
+![Routed layout, run F3](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, protocols and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the plan reviews in
@@ -15,49 +15,54 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 ## Status
 
-The design is **not signed off**. Run F2 took the frozen RTL (44a6329) through placement, clock trees,
-global and detailed routing and GDS, and the whole `signoff run signoff/ogu.toml` was made on its routed
-database (runs/f2_full_pass.rst). It ends in SIGNOFF OPEN: every failing item stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. Run F3 was `make signoff` from a clean checkout on the frozen RTL
+(44a6329) with the flow of b6d75f7: synthesis, placement, clock trees, global and detailed routing, the ECO
+stage, GDS, hand-off views, the whole `signoff run signoff/ogu.toml` in both modes at SS, TT and FF, and
+the own checks (runs/f3_make_signoff.rst). With the pending list brought up to date, its sign-off ends in
+SIGNOFF OPEN with two items open, each in `signoff/pending`.
 
 - Closed: RTL at full size with `LANES` = 32 and RTL freeze (doc/specification.rst, section RTL freeze);
   the reference model; the bench (12 runs, with the second review's directed cases), coverage (100% of
   lines and branches) and mutants; gate-level simulation, equivalence and RTL comparison of the final
-  netlist; crossings and structure; both clock trees; global route without overflow and every macro channel
-  below 85%; clean access to every macro pin; power, static IR drop (1.72% on VDD and 1.96% on VSS against
-  the 2% design goal and the specification's 3%), DRC and LVS; and the own checks (four-state, SLVT share,
-  macro channels, scan shift through all 16 chains, reset fan-out).
-- Open, each in `signoff/pending`: setup at SS misses by 1.75 ps on two pick-loop endpoints and hold at FF
-  by 8.2 ps on seven macro inputs, a hold miss of 0.4 ps on `scan_in[4]`, one router marker on M4 beside
-  metadata buffer 0, skew of 48.5 ps against 45.5 ps on 16 of 1,227 port registers, one clock pin with a
-  75.5 ps slew against 60 ps, one data pin 0.1 ps over its slew limit, seven scan ports without a port
-  buffer, and utilization (43% placed against 48%, which the 4:1 outline and the upright staging banks
-  exclude). The ECO stage (`flow/eco.tcl`) repaired the timing misses on this database (one resize and 25
-  hold buffers), but its rerouting of the touched nets and of the marker's neighbourhood had not finished,
-  so the sign-off run is on the routed database before it.
-- The hand-off views (`make handoff`) and `make signoff` as one command have not been run yet.
+  netlist; crossings and structure; setup (+7.9 ps at SS) and hold (+2.8 ps at FF) in both modes at every
+  corner; clock-pin slew (51.6 ps at TT) and data slew; a buffer at every port; both clock trees; global
+  route without overflow and every macro channel below 85%; clean access to every macro pin; power, static
+  IR drop (1.72% on VDD and 1.96% on VSS against the 2% design goal and the specification's 3%), DRC and
+  LVS; the own checks (four-state, SLVT share, macro channels, scan shift through all 16 chains, reset
+  fan-out); hand-off views; and `make signoff` as one command.
+- Open, each in `signoff/pending`: port-register skew at SS of 47.0 ps against 45.5 ps on 20 of 1,227
+  registers at the east end (TT and FF pass); one router marker on M4 where the two metadata buffers abut;
+  and utilization (43.0% placed, 46.3% routed, against 48%, which the 4:1 outline and the upright staging
+  banks exclude).
+- Since F3, the floorplan stands the two metadata buffers four rows apart (ad80dbe), to remove the marker's
+  cause. Run F4 took that floorplan through global route, where repair left setup 15.8 ps short on the
+  metadata write paths beside the moved buffer; its detailed route did not finish, so the change is not yet
+  shown to clear the marker (runs/index.rst).
 - Not started: change order 1.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run) | bench `test=workload`, sign-off run of F2 at 5000a8c |
+| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run) | bench `test=workload`, sign-off run of F3 at b6d75f7 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (survivors 16, 19, 95, none visible at a port) | `make test` at af6a6c9 |
-| Coverage | 90% of lines and branches | 100% and 100% | `make test` at af6a6c9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (survivors 16, 19, 95, none visible at a port) | sign-off run of F3 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off run of F3 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,707 synthesized, 34,862 placed, 44,842 routed | F2 at 44a6329 |
-| Setup at SS, 909 ps | 0 ps or better | -1.75 ps (2 endpoints), open | sign-off run of F2 |
-| Hold | 0 ps or better | -8.2 ps at FF (7 endpoints), -0.4 ps at SS and TT (1), open | sign-off run of F2 |
-| Utilization | 48% | 40.36% synthesized, 43.0% placed, open | F2 at 44a6329 |
-| Outline | 4:1 | 362.88 x 90.72 um | F2 |
+| Cells | about 50,000 (estimate) | 33,707 synthesized, 34,893 placed, 46,813 routed | F3 |
+| Setup at SS, 909 ps | 0 ps or better | +7.9 ps | sign-off run of F3 |
+| Hold | 0 ps or better | +2.8 ps at FF | sign-off run of F3 |
+| Port-register skew | 45.5 ps (5% of the period) | 47.0 ps at SS, open; TT and FF pass | sign-off run of F3 |
+| Clock-pin slew at TT | 60 ps | 51.6 ps | sign-off run of F3 |
+| Utilization | 48% | 40.36% synthesized, 43.0% placed, 46.3% routed, open | F3 |
+| Outline | 4:1 | 362.88 x 90.72 um | F3 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
-| SLVT share | 25% at most | 0.93% (418 of 44,842 cells) | `scripts/check_slvt.tcl` on F2 |
-| Scan chains | 16 | 16, shift simulation passes through all | `scripts/scan_shift_sim.sh` on F2 |
-| Global-route overflow, channel usage | none, 85% at most | none, 69.2% at most | F2 |
-| Static IR drop | 3% per rail | 1.72% VDD, 1.96% VSS | sign-off run of F2 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of F2 |
-| Router markers | none | 1 (M4 spacing beside metadata buffer 0), open | sign-off run of F2 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN | sign-off run of F2 |
+| SLVT share | 25% at most | 0.93% (437 of 46,813 cells) | `make checks` in F3 |
+| Scan chains | 16 | 16, shift simulation passes through all | `make checks` in F3 |
+| Global-route overflow, channel usage | none, 85% at most | none, 69.6% at most | F3 |
+| Power | about 60 mW (budget) | 53.3 mW with the workload's activity | sign-off run of F3 |
+| Static IR drop | 3% per rail | 1.72% VDD, 1.96% VSS | sign-off run of F3 |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of F3 |
+| Router markers | none | 1 (M4 spacing where the metadata buffers abut), open | sign-off run of F3 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN | sign-off run of F3 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
@@ -83,12 +88,12 @@ Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database | about 3 min |
 | `make picture` | the layout picture of the placed database | under 1 min |
 | `make cases` | the reference model's self-check, then `tests/cases` from the model | seconds |
-| `make cts`, `make grt` | clock trees with repair, then global route with repair (`flow/backend.mk`) | 14 min each on 4 threads (run F2) |
-| `make route` | detailed route and fill | 64 min on 14 threads, about 25 GB (run F2) |
-| `make eco` | timing and router-marker ECO on the routed database, final database and SPEF | not finished on F2: its incremental routing had run for over 50 min by the end of the run |
-| `make gds`, `make handoff` | GDS by KLayout, then abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views` | a few minutes |
-| `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | a few minutes |
-| `make signoff` | everything to GDS, then the whole `signoff run signoff/ogu.toml` and `make checks` | over 3 hours: synthesis to global route 35 min, detailed route 64 min, ECO over 50 min, GDS under 1 min, sign-off 21 min on 12 threads (stage times of run F2; not yet run as one command from a clean checkout) |
+| `make cts`, `make grt` | clock trees with repair, then global route with repair (`flow/backend.mk`) | 10 and 21 min on 12 threads (run F3) |
+| `make route` | detailed route and fill | 74 min on 12 threads, about 24 GB (run F3) |
+| `make eco` | timing and router-marker ECO on the routed database, final database, netlist and SPEF | 49 min on 12 threads (run F3, 15 hold buffers and 106 nets rerouted) |
+| `make gds`, `make handoff` | GDS by KLayout, then abstract LEF, Liberty per corner (each in its own session, from the constraints without driving cells), netlist, SPEF and SDC in `build/flow/views` | about 1 min each |
+| `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | about 4 min |
+| `make signoff` | everything to GDS and the hand-off views, then the whole `signoff run signoff/ogu.toml` and `make checks`; it fails when sign-off fails | about 3 h 11 min on 12 threads from a clean checkout (run F3): synthesis to placement 14 min, clock tree 10, global route 21, detailed route 74, ECO 49, GDS, views, sign-off and checks 24 |
 
 `.ci/run` runs `make test` beside `make ci-flow`, `make check-floorplan`, `make reset-fanout` and
 `make early`. Stages rerun when the content of their inputs changes. `THREADS` sets the thread count of every
