@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # REPAIR
+# The bank select's cells are legalized into their fence first, since that move alone cost the pick loop
+# 85 ps after repair in runs F2 and F3 (the reservation inverter ended up driving its fan-out from the fence)
+detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100

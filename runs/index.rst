@@ -170,6 +170,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - 47,818 cells
      - this page
+   * - P7 fence legalized before placement repair
+     - 44a6329
+     - detailed placement (F3's global placement)
+     - +3.6
+     - 0
+     -
+     -
+     -
+     - 34,894 cells
+     - this page
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
@@ -193,6 +203,13 @@ moved buffer, where F3 met its 8 ps margin. Its detailed route on 10 threads was
 out-of-memory handler in its first iteration, while a whole sign-off run of F3 shared the machine, and the
 second attempt, on 8 threads, was stopped in its first iteration to leave the memory to the sign-off run. So whether the gap clears the router marker is not shown yet, and the floorplan change costs
 metadata timing at global route that F3 did not have.
+
+P7 ran the placement stage of c5 (the commit after ad80dbe) on the global placement of run F3. In F2 and F3,
+placement repair had brought setup to +0.3 ps, and the detailed placement after it, which legalizes the bank
+select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_select/reserve`` through an
+``INVx1`` to ``u_sched.read_select``). The stage now legalizes first and repairs after: repair ended at
++0.1 ps, and the placed design reads +3.6 ps at SS with ideal clocks (TNS 0) in both the flow and ``func``
+views. The floorplan check passes on it. Later stages were not run on it.
 
 ``layout.png`` is the GDS of run F3 (routed, after its ECO stage), drawn by ``flow/layout_png.py``
 (``make layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no
