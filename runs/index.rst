@@ -204,7 +204,7 @@ out-of-memory handler in its first iteration, while a whole sign-off run of F3 s
 second attempt, on 8 threads, was stopped in its first iteration to leave the memory to the sign-off run. So whether the gap clears the router marker is not shown yet, and the floorplan change costs
 metadata timing at global route that F3 did not have.
 
-P7 ran the placement stage of c5 (the commit after ad80dbe) on the global placement of run F3. In F2 and F3,
+P7 ran the placement stage as it now stands (``flow/place.tcl``) on the global placement of run F3. In F2 and F3,
 placement repair had brought setup to +0.3 ps, and the detailed placement after it, which legalizes the bank
 select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_select/reserve`` through an
 ``INVx1`` to ``u_sched.read_select``). The stage now legalizes first and repairs after: repair ended at

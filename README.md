@@ -38,6 +38,9 @@ SIGNOFF OPEN with two items open, each in `signoff/pending`.
   cause. Run F4 took that floorplan through global route, where repair left setup 15.8 ps short on the
   metadata write paths beside the moved buffer; its detailed route did not finish, so the change is not yet
   shown to clear the marker (runs/index.rst).
+- Since F3, the placement stage legalizes the bank select's fence before its repair, which takes placed
+  setup from -84.9 ps to +3.6 ps at SS with ideal clocks (trial P7 on F3's global placement,
+  runs/index.rst); the stages after placement have not been run on it.
 - Not started: change order 1.
 
 | Target | Limit | Measured | Run, commit |
