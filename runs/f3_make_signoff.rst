@@ -2,16 +2,17 @@ F3: make signoff from a clean checkout
 ======================================
 
 Run F3 was ``make signoff THREADS=12`` on a fresh clone with an empty build folder, on the frozen RTL
-(44a6329) with the flow of b6d75f7. It stopped three times on errors in new flow code, each fixed and
-committed before ``make signoff`` was started again in the same folder, where the stages whose inputs had not
-changed were kept:
+(44a6329) with the flow of b6d75f7. It was started six times in the same folder. Four times it stopped, or
+was stopped, on new flow code, each time fixed and committed before it was started again, and the stages
+whose inputs had not changed were kept:
 
 - the global placement stage, at ``ODB-0369``: the scan port buffers were marked dont-touch before they were
   connected (fixed in 764844d);
 - the placement stage, at ``RSZ-3006``: repair could not buffer a net that a dont-touch port buffer loads
   (fixed in abd44d4, the buffers are left free);
-- the global route stage, twice: a clock edit at global route crashed the router's incremental update, and
-  once that was mended repair refused the parasitics that the edits left (``EST-0104``). The clock-pin buffer
+- the global route stage, twice: a clock edit at global route crashed the router's incremental update in a
+  scratch run of the same script, so the stage was stopped, and once that was mended repair refused the
+  parasitics that the edits left (``EST-0104``). The clock-pin buffer
   moved to the clock tree stage, and the upsizing of late port registers' clock buffers, which had left their
   spread unchanged (73.3 and 73.5 ps from the mean at slow on global-route parasitics), was dropped
   (b6d75f7).

@@ -29,8 +29,8 @@ SIGNOFF OPEN with two items open, each in `signoff/pending`.
   route without overflow and every macro channel below 85%; clean access to every macro pin; power, static
   IR drop (1.72% on VDD and 1.96% on VSS against the 2% design goal and the specification's 3%), DRC and
   LVS; the own checks (four-state, SLVT share, macro channels, scan shift through all 16 chains, reset
-  fan-out); hand-off views; and `make signoff` from a clean checkout, which F3 needed four starts for
-  (three stops on new flow code, and the ECO stage's stamp written by hand after it stopped on the marker;
+  fan-out); hand-off views; and `make signoff` from a clean checkout, which F3 needed six starts for
+  (four stops on new flow code, and the ECO stage's stamp written by hand after it stopped on the marker;
   runs/f3_make_signoff.rst).
 - Open, each in `signoff/pending`: port-register skew at SS of 47.0 ps against 45.5 ps on 20 of 1,227
   registers at the east end (TT and FF pass); one router marker on M4 where the two metadata buffers abut;
