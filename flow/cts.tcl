@@ -150,6 +150,108 @@ dict for {macro entry} $buffers {
 detailed_placement
 estimate_parasitics -placement
 
+# PORT REGISTERS AT THE FAR END
+# Sign-off holds every port register of clk within 5% of the period of the mean register arrival. Leaf nets
+# at the far ends of the register tree come late (the east-end metadata write registers by 47 ps in run
+# F3, and 20 ps more in the flow's estimate). Each ungated leaf whose port registers arrive more than 55 ps
+# after the mean in the estimate is therefore hung one level higher.
+proc port_register_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|axi_clk|scan_en|test_mode|scan_in)} [get_name $port]]} { lappend inputs $port }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} { lappend outputs $port }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set pins [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    dict set pins [get_full_name [get_cells -of_objects $start]] 1
+  }
+  set found {}
+  foreach name [dict keys $pins] {
+    set cell [get_cells $name]
+    if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
+    lappend found [get_pins $name/CLK]
+  }
+  return $found
+}
+
+set core_mean [mean_clock_arrival clk slow]
+set register_nets {}
+foreach net [ungated_nets [[$block findBTerm clk] getNet]] { dict set register_nets [$net getName] $net }
+set late {}
+set port_count 0
+foreach pin [port_register_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![dict exists $register_nets [$net getName]]} continue
+  incr port_count
+  set arrival [late_arrival $pin]
+  if {$arrival > $core_mean + 55.0} {
+    dict set late [$net getName] [expr {[dict exists $late [$net getName]] ? max([dict get $late [$net getName]], $arrival) : $arrival}]
+  }
+}
+puts [format "CTS: %d port registers of clk on the ungated tree, mean register arrival %.1f ps, %d late leaf nets" \
+  $port_count $core_mean [dict size $late]]
+
+# Late leaves that share a parent move to a new buffer beside them, fed from the parent's own input, which
+# takes them off the crowded parent net and its slow edge
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+set groups {}
+dict for {name worst} $late {
+  set leaf [driver_of [dict get $register_nets $name]]
+  set parent [[$leaf findITerm A] getNet]
+  dict lappend groups [$parent getName] [list $leaf $worst]
+}
+set branches 0
+dict for {parent_name leaves} $groups {
+  set parent [$block findNet $parent_name]
+  set grandparent [[[driver_of $parent] findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach entry $leaves {
+    lassign [[lindex $entry 0] getLocation] leaf_x leaf_y
+    incr x $leaf_x
+    incr y $leaf_y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_branch_$branches]
+  set output [odb::dbNet_create $block clknet_branch_$branches]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $grandparent
+  [$buffer findITerm Y] connect $output
+  foreach entry $leaves {
+    set leaf_input [[lindex $entry 0] findITerm A]
+    $leaf_input disconnect
+    $leaf_input connect $output
+  }
+  $buffer setLocation [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]
+  $buffer setPlacementStatus PLACED
+  incr branches
+}
+detailed_placement
+estimate_parasitics -placement
+
+dict for {parent_name leaves} $groups {
+  foreach entry $leaves {
+    lassign $entry leaf worst
+    set after 0.0
+    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} { set after [expr {max($after, [late_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]])}] }
+    }
+    puts [format "CTS: leaf %s moved from %s, latest sink %.1f ps, was %.1f ps" [$leaf getName] $parent_name $after $worst]
+  }
+}
+
 # AXI_CLK BALANCE
 # Port budgets and the crossings between the two clocks count from each clock's mean register arrival, so
 # the small axi_clk tree is delayed at its root by a chain of buffers to the mean latency of clk. The mean is
@@ -193,7 +295,9 @@ estimate_parasitics -placement
 
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 60 ps of slew at typical. In run F2 one flop hung 89 um from its driver on
-# a trunk net (75.5 ps at typical). A clock pin over 60 ps at slow gets a buffer of its own beside it.
+# a trunk net (75.5 ps at typical). The driver of a net with a clock pin over 60 ps at slow is upsized first,
+# since a buffer at a clock gate's pin delays its whole subtree (44 ps at fast on the operand read gate in run
+# F3). A pin still over gets a buffer of its own beside it.
 proc clock_sink_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -209,6 +313,19 @@ proc clock_sink_pins {} {
 proc slow_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
+set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized {}
+foreach pin [clock_sink_pins] {
+  if {[slow_slew $pin] <= 60.0} continue
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || [dict exists $upsized [$driver getName]] || ![dict exists $larger [[$driver getMaster] getName]]} continue
+  $driver swapMaster [[ord::get_db] findMaster [dict get $larger [[$driver getMaster] getName]]]
+  puts [format "CTS: %s at %.1f ps, driver %s upsized" [get_full_name $pin] [slow_slew $pin] [$driver getName]]
+  dict set upsized [$driver getName] 1
+}
+detailed_placement
+estimate_parasitics -placement
+
 set buffered 0
 set sink_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach pin [clock_sink_pins] {
@@ -235,7 +352,7 @@ set over 0
 foreach pin [clock_sink_pins] {
   if {[slow_slew $pin] > 60.0} { incr over }
 }
-puts "CTS: $buffered clock pins buffered; $over still over 60 ps at slow"
+puts "CTS: [dict size $upsized] clock drivers upsized, $buffered clock pins buffered; $over still over 60 ps at slow"
 
 # REPAIR
 # Setup is repaired at the slow corner, hold at both with a margin for routing. Every macro input needs 55 ps

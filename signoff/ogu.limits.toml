@@ -69,3 +69,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_gather_rows_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 48% starting utilization of the frozen netlist (4,290 um2 of standard cells
+# and 8,213 um2 of macros) in a 4:1 die with 2.16 um core margins gives 27,831 um2; the bound allows for row
+# and site rounding of the core
+[[goal]]
+figure = "die_area_um2"
+max = 27900
