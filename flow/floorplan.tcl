@@ -112,11 +112,12 @@ place_macro -macro_name [lindex $staging 3] -location [list [expr {$pair_b + $st
 
 # METADATA BUFFERS
 # Stacked against the east edge with their pins facing the decoder. Both have pins on their west edge down to
-# its corner, so they stand four rows apart: abutting, the lowest pin of buffer 1 lay within M4 spacing of
-# buffer 0's obstruction, and the router kept that marker through all its iterations (runs F2 and F3). The
-# gap is blocked below.
+# its corner, so they stand eight rows (2.16 um) apart: abutting, the lowest pin of buffer 1 lay within M4
+# spacing of buffer 0's obstruction, and the router kept that marker through all its iterations (runs F2 and
+# F3). The gap is a multiple of the M4 track pitch (0.048 um) as well as of the row, since four rows left
+# every pin of buffer 1 off its track. The gap is blocked below.
 set meta_x [expr {$core_right - $staging_width}]
-set meta_gap [expr {4 * 0.27}]
+set meta_gap [expr {8 * $row_height}]
 place_macro -macro_name [lindex $metadata 0] -location [list $meta_x $core_bottom] -orientation R0
 place_macro -macro_name [lindex $metadata 1] -location [list $meta_x [expr {$core_bottom + 21.6 + $meta_gap}]] -orientation R0
 
