@@ -180,6 +180,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - 34,894 cells
      - this page
+   * - T1 staging banks turned at the locked outline
+     - da277ea
+     - global route; pin access failed on every staging-bank pin
+     -
+     -
+     -
+     - 0
+     -
+     - 27,870 die
+     - :doc:`t1_turned_banks`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
