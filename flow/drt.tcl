@@ -13,9 +13,9 @@ set violations [drt::detailed_route_num_drvs]
 # Saved at once, since the router's hour is the costliest step to lose
 write_db $results/8_route_unfilled.odb
 
-# MACRO PIN ACCESS
-# Every signal pin of a macro must have an access point, and its net must be routed. A macro pin has no
-# preferred access point, only the ones that the router found.
+# MACRO PINS
+# Every signal pin of a macro must have its net routed. A pin without an access point stops the router
+# itself (DRT-0073, trial T1), and the database gives Tcl no count of a pin's access points.
 set macro_pins 0
 set blind {}
 foreach inst [$block getInsts] {
@@ -24,9 +24,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     incr macro_pins
-    if {[llength [$iterm getAccessPoints]] == 0 || [$net getWire] eq "NULL"} {
-      lappend blind "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
+    if {[$net getWire] eq "NULL"} { lappend blind "[$inst getName]/[[$iterm getMTerm] getName]" }
   }
 }
 
@@ -57,7 +55,7 @@ proc note {channel text} {
   puts $channel $text
 }
 note $report [format "Router violations: %d" $violations]
-note $report [format "Macro pins: %d with signal nets, %d without an access point or route" $macro_pins [llength $blind]]
+note $report [format "Macro pins: %d with signal nets, %d on an unrouted net" $macro_pins [llength $blind]]
 foreach pin [lrange $blind 0 19] { note $report "  $pin" }
 set cells 0
 foreach inst [$block getInsts] {
@@ -67,7 +65,7 @@ foreach inst [$block getInsts] {
 note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
 close $report
 
-# Router markers left here are rerouted by the ECO stage, which fails if any remain
+# Router markers left here are rerouted by the ECO stage
 if {[llength $blind] > 0 || ![$block designIsRouted 1]} {
-  error "routing is not complete: [llength $blind] macro pins without access"
+  error "routing is not complete: [llength $blind] macro pins on unrouted nets"
 }
