@@ -151,10 +151,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # PORT REGISTERS AT THE FAR END
-# Sign-off holds every port register of clk within 5% of the period of the mean register arrival. Leaf nets
-# at the far ends of the register tree come late (the east-end metadata write registers by 47 ps in run
-# F3, and 20 ps more in the flow's estimate). Each ungated leaf whose port registers arrive more than 55 ps
-# after the mean in the estimate is therefore hung one level higher.
+# Port budgets count from the mean register arrival, and sign-off holds every port register of clk within 5%
+# of the period of it. The tree builder overloads the nets that feed the leaves at the far ends (in run F3,
+# clkbuf_3_4_0_clk_regs drove 13 leaves with 39.5 fF and a 52.8 ps edge), so the east-end metadata port
+# registers came 47 ps late and their input paths took hold buffers that cost setup. Every ungated leaf with
+# a port register more than 15 ps after the mean is moved to a new buffer beside it, fed from its parent's
+# input.
 proc port_register_pins {} {
   set inputs {}
   set outputs {}
@@ -182,7 +184,14 @@ proc port_register_pins {} {
   return $found
 }
 
-set core_mean [mean_clock_arrival clk slow]
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set total [expr {$total + [late_arrival $pin]}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
 set register_nets {}
 foreach net [ungated_nets [[$block findBTerm clk] getNet]] { dict set register_nets [$net getName] $net }
 set late {}
@@ -192,15 +201,13 @@ foreach pin [port_register_pins] {
   if {![dict exists $register_nets [$net getName]]} continue
   incr port_count
   set arrival [late_arrival $pin]
-  if {$arrival > $core_mean + 55.0} {
+  if {$arrival > $register_mean + 15.0} {
     dict set late [$net getName] [expr {[dict exists $late [$net getName]] ? max([dict get $late [$net getName]], $arrival) : $arrival}]
   }
 }
 puts [format "CTS: %d port registers of clk on the ungated tree, mean register arrival %.1f ps, %d late leaf nets" \
-  $port_count $core_mean [dict size $late]]
+  $port_count $register_mean [dict size $late]]
 
-# Late leaves that share a parent move to a new buffer beside them, fed from the parent's own input, which
-# takes them off the crowded parent net and its slow edge
 proc driver_of {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} { return [$pin getInst] }
