@@ -5,7 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: cts grt route eco gds handoff layout-png views checks slvt utilization channels scan-shift fourstate reset-fanout-final signoff
+.PHONY: cts grt route eco gds handoff layout-png views checks slvt utilization channels scan-shift fourstate reset-fanout-final hold-buffers signoff
 
 # CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE
 cts: place
@@ -74,6 +74,14 @@ fourstate:
 
 reset-fanout-final: eco
 	ODB=$(RESULTS)/final.odb $(OPENROAD_BATCH) scripts/check_reset_fanout.tcl
+
+# Hold buffers by the endpoints they serve, at each stage after the clock tree
+hold-buffers: eco
+	@for stage in 6_cts 7_grt final; do \
+	  ODB=$(RESULTS)/$$stage.odb $(OPENROAD_BATCH) scripts/report_hold_buffers.tcl > $(FLOW_BUILD)/reports/hold_buffers_$$stage.txt 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/reports/hold_buffers_$$stage.txt; exit 1; }; \
+	  echo "$$stage:"; grep -A20 "^Class\|^Served" $(FLOW_BUILD)/reports/hold_buffers_$$stage.txt | head -20; \
+	done
 
 # Every check runs, and the target fails after them if any failed
 checks:

@@ -135,17 +135,33 @@ dict for {macro entries} $macro_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Every macro input needs 55 ps of hold, which took about five hold buffers a pin when the macros were clocked
+# with the registers (9,700 at the clock tree in run F3). Most macro inputs have hundreds of picoseconds of
+# setup to spare, so each macro is clocked up to 60 ps ahead of the mean, as far as the setup of its inputs
+# allows with 30 ps left over. The few tight ones are the operand banks' read address from the tensor core
+# and the metadata buffers' address.
+proc macro_setup_slack {macro} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if {[string match *clk [get_name $pin]]} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 dict for {macro entry} $buffers {
   lassign $entry buffer x y root_name
   set input [late_arrival [get_pins [$buffer getName]/A]]
   set output [late_arrival [get_pins [$buffer getName]/Y]]
-  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $target] net arrival distance
+  set slack [macro_setup_slack $macro]
+  set wanted [expr {max($target - 60.0, $output - max(0.0, $slack - 30.0))}]
+  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $wanted] net arrival distance
   if {$net ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
   }
-  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps" $macro [$net getName] $arrival $distance \
-    [expr {$output - $input}]]
+  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps, setup slack %.1f ps, wanted %.1f ps" \
+    $macro [$net getName] $arrival $distance [expr {$output - $input}] $slack $wanted]
 }
 detailed_placement
 estimate_parasitics -placement
