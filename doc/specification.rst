@@ -187,7 +187,18 @@ Both clocks are defined on their ports and timed together as related clocks. Eve
 ``axi_clk`` coincides with a rising edge of ``clk``, so a path between the domains is an ordinary
 single-cycle path of 909 ps with no synchronizer and no exception. The ``axi_clk`` tree is balanced to the
 mean latency of the ``clk`` tree. Macro clock pins hang on the register tree rather than a tree of their
-own, so read and write paths see the same latency as the flops.
+own, each behind a buffer of its own.
+
+Each macro is clocked up to 60 ps (at SS) ahead of the mean register arrival, as far as the setup of its
+inputs allows with 30 ps to spare. Every macro input needs about 55 ps of hold, and with the macros clocked
+with the registers that took about five hold buffers per write-data pin (5,319 of the 10,584 hold buffers
+of run F3). The offset takes as much from the hold of the macros' outputs, which had at least 130 ps at
+every corner in run F3. The metadata buffers' address inputs have the least setup, so those two macros
+move least.
+
+Port registers, whose budgets count from the mean register arrival, are kept near it. The tree builder
+overloads the nets that feed the leaves at the ends of the strip, so every ungated leaf with a port register
+more than 15 ps after the mean is moved to a buffer of its own, fed one level higher.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each goes through its own
 ``ogu_reset_sync``, two flops without asynchronous clear, so assertion and release are both registered on the
