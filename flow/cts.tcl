@@ -55,117 +55,6 @@ source $flow_sdc
 shift_enable_setup_free
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
-# that buffer's delay comes nearest the registers' mean, with a penalty of 0.2 ps/um for the wire to reach it.
-# The first round guesses 35 ps for the buffer, and a second round corrects each choice by the delay measured.
-
-proc late_arrival {pin} { return [get_property $pin arrival_max_rise] }
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  set total [expr {$total + [late_arrival $pin]}]
-  incr count
-}
-set target [expr {$total / $count}]
-puts [format "CTS: late arrival at slow over %d register clock pins: mean %.1f ps" $count $target]
-
-set taps {}
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
-  if {![dict exists $taps $root_name]} {
-    set found {}
-    foreach net [ungated_nets [$block findNet $root_name]] {
-      set driver ""
-      set points {}
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver $pin }
-        lappend points [[$pin getInst] getLocation]
-      }
-      foreach bterm [$net getBTerms] { lappend points [lrange [$bterm getFirstPinLocation] 1 2] }
-      set arrival [expr {$driver eq "" ? 0.0 : [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
-      lappend found [list $net $arrival $points]
-    }
-    dict set taps $root_name $found
-  }
-}
-
-set macro_pins {}
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
-  dict lappend macro_pins [[$iterm getInst] getName] $entry
-}
-proc choose_tap {candidates x y delay target} {
-  set best ""
-  set best_cost 1e30
-  foreach candidate $candidates {
-    lassign $candidate net arrival points
-    set distance 1e30
-    foreach point $points {
-      lassign $point px py
-      set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($::dbu))}]
-    }
-    set cost [expr {abs($arrival + $delay - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance]
-    }
-  }
-  return $best
-}
-
-set copies 0
-set buffers {}
-dict for {macro entries} $macro_pins {
-  lassign [lindex $entries 0] iterm root_name
-  lassign [$iterm getAvgXY] found x y
-  lassign [choose_tap [dict get $taps $root_name] $x $y 35.0 $target] net arrival distance
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$copies]
-  set output [odb::dbNet_create $block clknet_macro_$copies]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  foreach entry $entries { [lindex $entry 0] connect $output }
-  dict set buffers $macro [list $buffer $x $y $root_name]
-  incr copies
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Every macro input needs 55 ps of hold, which took about five hold buffers a pin when the macros were clocked
-# with the registers (9,700 at the clock tree in run F3). Most macro inputs have hundreds of picoseconds of
-# setup to spare, so each macro is clocked up to 60 ps ahead of the mean, as far as the setup of its inputs
-# allows with 30 ps left over. The few tight ones are the operand banks' read address from the tensor core
-# and the metadata buffers' address.
-proc macro_setup_slack {macro} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
-    if {[string match *clk [get_name $pin]]} continue
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-dict for {macro entry} $buffers {
-  lassign $entry buffer x y root_name
-  set input [late_arrival [get_pins [$buffer getName]/A]]
-  set output [late_arrival [get_pins [$buffer getName]/Y]]
-  set slack [macro_setup_slack $macro]
-  set wanted [expr {max($target - 60.0, $output - max(0.0, $slack - 30.0))}]
-  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $wanted] net arrival distance
-  if {$net ne [[$buffer findITerm A] getNet]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-  }
-  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps, setup slack %.1f ps, wanted %.1f ps" \
-    $macro [$net getName] $arrival $distance [expr {$output - $input}] $slack $wanted]
-}
-detailed_placement
-estimate_parasitics -placement
-
 # PORT REGISTERS AT THE FAR END
 # Port budgets count from the mean register arrival, and sign-off holds every port register of clk within 5%
 # of the period of it. The tree builder overloads the nets that feed the leaves at the far ends (in run F3,
@@ -173,6 +62,7 @@ estimate_parasitics -placement
 # registers came 47 ps late and their input paths took hold buffers that cost setup. Every ungated leaf with
 # a port register more than 15 ps after the mean is moved to a new buffer beside it, fed from its parent's
 # input.
+proc late_arrival {pin} { return [get_property $pin arrival_max_rise] }
 proc port_register_pins {} {
   set inputs {}
   set outputs {}
@@ -274,6 +164,116 @@ dict for {parent_name leaves} $groups {
     puts [format "CTS: leaf %s moved from %s, latest sink %.1f ps, was %.1f ps" [$leaf getName] $parent_name $after $worst]
   }
 }
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
+# that buffer's delay comes nearest the registers' mean, with a penalty of 0.2 ps/um for the wire to reach it.
+# The first round guesses 35 ps for the buffer, and a second round corrects each choice by the delay measured.
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set total [expr {$total + [late_arrival $pin]}]
+  incr count
+}
+set target [expr {$total / $count}]
+puts [format "CTS: late arrival at slow over %d register clock pins: mean %.1f ps" $count $target]
+
+set taps {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  if {![dict exists $taps $root_name]} {
+    set found {}
+    foreach net [ungated_nets [$block findNet $root_name]] {
+      set driver ""
+      set points {}
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+        lappend points [[$pin getInst] getLocation]
+      }
+      foreach bterm [$net getBTerms] { lappend points [lrange [$bterm getFirstPinLocation] 1 2] }
+      set arrival [expr {$driver eq "" ? 0.0 : [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+      lappend found [list $net $arrival $points]
+    }
+    dict set taps $root_name $found
+  }
+}
+
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+proc choose_tap {candidates x y delay target} {
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    set distance 1e30
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($::dbu))}]
+    }
+    set cost [expr {abs($arrival + $delay - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+set copies 0
+set buffers {}
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root_name
+  lassign [$iterm getAvgXY] found x y
+  lassign [choose_tap [dict get $taps $root_name] $x $y 35.0 $target] net arrival distance
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$copies]
+  set output [odb::dbNet_create $block clknet_macro_$copies]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries { [lindex $entry 0] connect $output }
+  dict set buffers $macro [list $buffer $x $y $root_name]
+  incr copies
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Every macro input needs 55 ps of hold, which took about five hold buffers a pin when the macros were clocked
+# with the registers (8,523 at the clock tree in run F3). Most macro inputs have hundreds of picoseconds of
+# setup to spare, so each macro is clocked up to 60 ps ahead of the mean, as far as the setup of its inputs
+# allows with 30 ps left over, and never after the mean. The metadata buffers' address paths are the tight
+# ones, and clocking those buffers late put hold buffers on them (run F5's first clock tree).
+proc macro_setup_slack {macro} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if {[string match *clk [get_name $pin]]} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+dict for {macro entry} $buffers {
+  lassign $entry buffer x y root_name
+  set input [late_arrival [get_pins [$buffer getName]/A]]
+  set output [late_arrival [get_pins [$buffer getName]/Y]]
+  set slack [macro_setup_slack $macro]
+  set wanted [expr {max($target - 60.0, min($target, $output - ($slack - 30.0)))}]
+  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $wanted] net arrival distance
+  if {$net ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps, setup slack %.1f ps, wanted %.1f ps" \
+    $macro [$net getName] $arrival $distance [expr {$output - $input}] $slack $wanted]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # AXI_CLK BALANCE
 # Port budgets and the crossings between the two clocks count from each clock's mean register arrival, so
