@@ -6,6 +6,32 @@ south. The staging banks fix its height, and the outline is fixed at RTL freeze,
 (Cottonwood-OGU specification, section Floorplan). Ports, protocols and registers are defined in the
 interface specification.
 
+Revisions
+---------
+
+Two revisions ship, the base revision and the changed revision of change order 1. They have the same ports,
+pins, port timing, registers and ``ID`` value, and they gather the same rows in the same order. They differ
+only in how long a tile beat can wait for the staging banks while gathers run, which shared memory sees at
+``smem_tile_ready`` (interface specification, section Bank select).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - Tile link
+   * - base
+     - A waiting beat takes the staging banks in the next cycle, so the input buffer fills only behind a row
+       0 that waits for the previous tile. With beats offered in every cycle, the link takes one in every
+       cycle.
+   * - changed
+     - While the request window is full, gathers keep the staging banks for up to four cycles in a row and
+       a waiting beat is written in the fifth. With beats offered in every cycle, ``smem_tile_ready`` is then
+       low for four cycles between beats, and the link carries one beat in five cycles.
+
+Shared memory must accept this back-pressure on its return link before the changed revision is placed.
+The ``ID`` register reads the same in both revisions, so software cannot tell them apart.
+
 Clocks
 ------
 

@@ -235,7 +235,8 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   address *r*, where *r* is the row number.
 - The unit expects row 0 of a new tile after the last row of the previous tile, and row *r* + 1 after row *r*.
   A beat whose row number is not the expected one is accepted and dropped, and counts in ``BEATS_DROPPED``.
-- ``smem_tile_ready`` is low while the two-entry input buffer is full. A beat with row 0 stays in the buffer
+- ``smem_tile_ready`` is low while the two-entry input buffer is full. The buffer empties as the bank select
+  gives its beats the staging banks (section Bank select). A beat with row 0 stays in the buffer
   until no request of the previous tile is left to issue, so the link stalls at a tile boundary until the
   previous tile's gathers are done. Requests whose metadata has not arrived yet count as left to issue, so
   the previous tile's last metadata word must arrive before the next tile can start.
@@ -361,9 +362,28 @@ no tile write takes the banks and credits are free.
 Bank select
 ~~~~~~~~~~~
 
-A tile write needs all four staging banks for one cycle. The reservation is registered one cycle ahead. In
-the base revision a waiting tile beat always takes the banks in the next cycle, and the pick grants nothing
-that needs a bank in that cycle.
+A tile write needs all four staging banks for one cycle. The reservation is registered one cycle ahead, and
+the pick grants nothing that needs a bank in a reserved cycle. The two revisions differ only here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - Bank select
+   * - base
+     - A waiting tile beat always takes the banks in the next cycle. With beats offered in every cycle the
+       tile link takes one in every cycle, apart from a row 0 that waits for the previous tile.
+   * - changed (change order 1)
+     - While the request window is full (all four entries hold requests), the reads keep the banks for up to
+       four cycles in a row while a beat waits, and the beat takes them in the fifth. Every waiting beat is
+       therefore written within five cycles. While the window stays full, the tile link takes one beat in
+       five cycles, so a beat offered in every cycle sees ``smem_tile_ready`` low for four cycles and is
+       taken in the fifth. When the window is not full, a waiting beat takes the banks in the next cycle,
+       as in the base revision.
+
+The gathered rows, their order and content, the issue-to-write latency, the registers and every other port
+are the same in both revisions. Only the cycles in which beats are taken and rows issue differ.
 
 Read port
 ---------
@@ -483,7 +503,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Tile write and gather read of the same bank in one cycle
-     - Cannot happen. The reservation made one cycle ahead gives the cycle to the write.
+     - Cannot happen. The reservation made one cycle ahead gives the cycle to the write. In the changed
+       revision, while the window is full, it gives up to four cycles in a row to the reads first.
    * - Gather of a row that is still being written
      - The request waits outside the window until the row's beat is written, then reads the new data.
    * - New tile against requests of the old tile

@@ -70,6 +70,17 @@ Tile writes and gather reads share the staging banks. A tile write needs all fou
 ``ogu_bank_select`` registers one cycle ahead whether a write takes them, so a pick never meets a write on a
 bank. Section Change order 1 gives the rule of each revision.
 
+A macro is enabled only for work whose result reaches a port.
+
+- A staging bank is written only by a tile beat that the bank select has given the banks, and read only at
+  edge 1 of a granted segment request, once for each grant. A request without a bank reads nothing.
+- A metadata buffer is written once for each metadata word. It is read only to decode a word that was
+  written into it after its last read, so no word is read twice. A word that the decoder takes straight
+  from the link is written and never read.
+
+A read that no port uses cannot be seen at the ports, and it costs macro power, so this rule is checked at
+the macro pins (Cottonwood-OGU design review, section Mutants).
+
 Edge 0 is the edge that registers a grant.
 
 .. list-table::
@@ -692,6 +703,18 @@ The change gives gather reads the banks while the request window is full (all fo
 A 3-bit counter counts the consecutive cycles reserved for reads while a tile beat waits, whether or not a
 read issues in them. After four such cycles the write wins the next cycle and the counter clears, so a
 waiting write lands within five cycles.
+
+- The decision is taken in each cycle from the registered window-full bit and the waiting beat, and is
+  registered one cycle ahead, as in the base revision. A cycle in which no beat waits, the window is not
+  full or the write wins clears the counter.
+- A beat is ready for the banks in the cycle after it is taken from the link, or in the cycle after the
+  previous beat was given the banks if that is later. A row 0 that waits for the previous tile is ready
+  once that tile has retired.
+- The base revision gives a ready beat the banks in the cycle in which it is ready. The changed revision
+  gives them in that cycle or one of the next four, and in exactly the fifth while the window stays full.
+  The staging banks sample the write at the third edge after the decision.
+- Rows, their order and content and the issue-to-write latency are the same in both revisions. With a
+  resident tile no write takes the banks, so the throughput of 1000 rows per kcycle holds in both.
 
 The base revision is built so that the change touches only ``ogu_bank_select``.
 

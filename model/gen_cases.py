@@ -236,7 +236,8 @@ def make_groups(name, rng):
         words = [one_bank_between(rng, 0, 16, 0) for _ in range(68)]
         words += [one_bank_between(rng, 16, 256, 0) for _ in range(60)]
         add(fp8, model.ROTATE, 256, words)
-        add(fp8, model.XOR, 256, [word_with_banks(rng, fp8, 8, [0, 1, 0, 3], random_bitmap(rng, 0.6))
+        # slots 0, 2 and 3 in banks 0, 0 and 3, so one row alone never fills the window
+        add(fp8, model.XOR, 256, [word_with_banks(rng, fp8, 8, [0, 1, 0, 3], random_bitmap(rng, 0.6) & ~0xFF00)
                                   for _ in range(24)])
         # after the core reset, the first row's second K-block waits for tile row 9
         words = [model.encode(random_bitmap(rng, 0.5), [0, 0, 9, 9], bf16)]
@@ -307,6 +308,11 @@ def write_case(root, name, lanes):
             ring_start = 0
         tile = lambda row, seed=group.seed: model.tile_row(seed, row)
         gathered = model.operand_rows(group.words, group.fmt, group.swizzle, tile, ring_start, lanes)
+        # The revisions differ only in when tile writes take the banks, so one set of rows serves both
+        for revision in model.REVISIONS:
+            streamed = model.operand_rows(group.words, group.fmt, group.swizzle, tile, ring_start, lanes,
+                                          revision, range(group.tile_rows))
+            assert streamed == gathered, "%s: rows of group %d differ in revision %s" % (name, len(stats), revision)
         for index, (ring_row, value) in enumerate(gathered):
             assert ring_row == (ring_start + index) % model.RING
             rows.append(value)

@@ -10,6 +10,11 @@ ELEMENTS = 32
 BF16 = 0
 FP8 = 1
 
+BASE = "base"
+CHANGE1 = "change1"
+REVISIONS = (BASE, CHANGE1)
+READ_CYCLES_MAX = 4
+
 LINEAR = 0
 XOR = 1
 ROTATE = 2
@@ -164,6 +169,28 @@ def slot_bits(slots):
     return mask
 
 
+# BANK SELECT
+
+class BankSelect:
+    """Decides in each cycle whether a waiting tile beat takes the staging banks in the next one.
+
+    The base revision gives them to every waiting beat. Change order 1 gives them to the reads while
+    the window is full, until four such cycles in a row have passed with a beat waiting.
+    """
+
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError("revision %s" % revision)
+        self.revision = revision
+        self.read_cycles = 0
+
+    def write_wins(self, beat_waiting, window_full):
+        reads_win = (self.revision == CHANGE1 and beat_waiting and window_full
+                     and self.read_cycles < READ_CYCLES_MAX)
+        self.read_cycles = self.read_cycles + 1 if reads_win else 0
+        return beat_waiting and not reads_win
+
+
 # SCHEDULE
 
 class Pick:
@@ -180,14 +207,16 @@ class Pick:
 
 
 class Schedule:
-    """Window pick with an always-fed queue, a resident tile and no tile writes.
+    """Window pick with an always-fed queue.
 
-    The tensor core releases each row release_delay cycles after its issue; None
-    releases at once.  The counts are those of a window refilled to four entries
-    in every cycle.
+    With no beats the tile is resident and no write takes the banks. Otherwise beats[i] is the
+    cycle in which tile row i reaches the bank select, and a request enters the window only once its
+    row is written. A write decided in cycle c reserves the banks in cycle c + 1, and its row can be
+    read from cycle c + 3. The tensor core releases each row release_delay cycles after its issue;
+    None releases at once.
     """
 
-    def __init__(self, rows, credits=RING, release_delay=None):
+    def __init__(self, rows, credits=RING, release_delay=None, revision=BASE, beats=None):
         self.queue = [entry for row in rows for entry in row]
         self.remaining = {}
         for entry in self.queue:
@@ -199,20 +228,56 @@ class Schedule:
         self.window_full_cycles = 0
         self.credit_stall_cycles = 0
         self.cycles = 0
+        self.bank_select = BankSelect(revision)
+        self.beats = list(beats) if beats is not None else None
+        self.written_cycles = []     # cycle in which each beat was given the banks
+        self.beat_waits = []         # cycles from when each beat could take the banks to its decision
+
+    def readable(self, entry, cycle):
+        """Whether the request's tile row is written and can be read in this cycle.
+
+        A request without a bank waits for row 0 of its tile.
+        """
+        if self.beats is None:
+            return True
+        row = 0 if entry.bank is None else entry.row
+        return row < len(self.written_cycles) and self.written_cycles[row] + 3 <= cycle
+
+    def tile_step(self, cycle, window_full):
+        """Bank select of one cycle; returns whether the next cycle is reserved for a write."""
+        if self.beats is None:
+            return False
+        done = len(self.written_cycles)
+        waiting = done < len(self.beats) and self.beats[done] <= cycle
+        if not self.bank_select.write_wins(waiting, window_full):
+            return False
+        could = self.beats[done]
+        if self.written_cycles:
+            could = max(could, self.written_cycles[-1] + 1)
+        self.beat_waits.append(cycle - could + 1)
+        self.written_cycles.append(cycle)
+        return True
 
     def run(self, limit=1000000):
         window = []
         started = set()
         releases = []
+        reserved = False
         cycle = 0
         while (self.queue or window) and cycle < limit:
             while releases and releases[0] <= cycle:
                 releases.pop(0)
                 self.credits += 1
-            while len(window) < WINDOW and self.queue:
+            while len(window) < WINDOW and self.queue and self.readable(self.queue[0], cycle):
                 window.append(self.queue.pop(0))
-            if len(window) == WINDOW:
+            window_full = len(window) == WINDOW
+            if window_full:
                 self.window_full_cycles += 1
+            banks_reserved = reserved
+            reserved = self.tile_step(cycle, window_full)
+            if not window:
+                cycle += 1
+                continue
             oldest = window[0].operand
             first = oldest not in started
             if first and self.credits == 0:
@@ -227,13 +292,16 @@ class Schedule:
                     continue
                 if entry.bank is None:
                     granted.append(entry)
-                elif entry.bank in used:
+                elif entry.bank in used or banks_reserved:
                     conflict = True
                 else:
                     used.add(entry.bank)
                     granted.append(entry)
             if conflict:
                 self.conflict_cycles += 1
+            if not granted:
+                cycle += 1
+                continue
             if first:
                 started.add(oldest)
                 self.credits -= 1
@@ -250,14 +318,14 @@ class Schedule:
         return self.picks
 
 
-def operand_rows(words, fmt, pattern, tile, ring_start=0, lanes=32):
+def operand_rows(words, fmt, pattern, tile, ring_start=0, lanes=32, revision=BASE, beats=None):
     """Final operand rows in issue order, built from the picks' masked writes.
 
     Returns a list of (ring row, value).  Every row is also checked against the
     direct gather and swizzle, so both readings of the rules must agree.
     """
     rows = [requests(word, fmt, index) for index, word in enumerate(words)]
-    picks = Schedule(rows).run()
+    picks = Schedule(rows, revision=revision, beats=beats).run()
     gathered = [gathered_row(word, fmt, tile) for word in words]
     ring = {}
     result = []
@@ -338,6 +406,30 @@ def self_check():
     words = [first, second, same, encode(0, [0, 0, 0, 0], FP8), encode(0x00FF00F0, [1, 6, 3, 2], FP8)]
     for pattern in range(4):
         operand_rows(words, FP8, pattern, tile, ring_start=62)
+
+    # window full without credits and a beat in every cycle: the base writes every cycle, change
+    # order 1 gives four cycles in five to the reads and writes each beat in the fifth
+    full = [requests(encode(0x01010101, [4, 3, 2, 1], FP8), FP8, index) for index in range(8)]
+    for revision, wait in ((BASE, 1), (CHANGE1, 5)):
+        schedule = Schedule(full, credits=0, revision=revision, beats=[0] * 8 + list(range(8, 208)))
+        schedule.run(limit=400)
+        waits = schedule.beat_waits[8:]
+        assert len(schedule.picks) == 0 and schedule.window_full_cycles > 390
+        assert min(waits) == wait and max(waits) == wait, (revision, min(waits), max(waits))
+
+    # a bank select that never sees a full window behaves as the base revision
+    select = BankSelect(CHANGE1)
+    assert all(select.write_wins(True, False) for _ in range(10))
+    select = BankSelect(CHANGE1)
+    assert [select.write_wins(True, True) for _ in range(10)] == [False] * 4 + [True] + [False] * 4 + [True]
+
+    # rows gathered while their tile streams in do not depend on the revision
+    words = [encode(0x0F0F0F0F, [row, (row + 1) % 16, (row + 2) % 16, row], FP8) for row in range(16)]
+    words += [first, second, same]
+    for pattern in range(4):
+        streamed = [operand_rows(words, FP8, pattern, tile, 0, 32, revision, list(range(16)))
+                    for revision in REVISIONS]
+        assert streamed[0] == streamed[1] == operand_rows(words, FP8, pattern, tile)
     return True
 
 

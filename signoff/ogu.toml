@@ -35,6 +35,21 @@ model = ["tb/models/fakeregfile_64x64.v"]
 lib = "build/views/fakeregfile_64x64.lib"
 
 
+# MACRO ACCESSES
+# The bench proper sees the ports only. This second build of it binds a probe to every staging bank and
+# metadata buffer model, and judges when each macro is read and how long a tile beat waits for the banks.
+[[extra_bench]]
+top = "ogu_tb"
+files = ["tb/ogu_tb.sv", "tb/ogu_tb_probes.sv"]
+plusargs = [
+  "+test=workload +macro_checks",
+  "+test=conflict +macro_checks",
+  "+test=stream +macro_checks",
+  "+test=core_reset +macro_checks",
+  "+test=random +case=random2 +seed=2 +macro_checks",
+  "+test=write_priority +macro_checks",
+]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -1,5 +1,26 @@
 `timescale 1ns/1ps
 
+// MACRO ACCESSES
+// Filled only when tb/ogu_tb_probes.sv is compiled with the bench, as the extra bench does
+package ogu_tb_macros;
+  typedef struct {
+    realtime stamp;
+    int      macro;
+    bit      write;
+    bit      unknown;
+    int      address;
+  } access_t;
+
+  access_t staging[$];
+  access_t metadata[$];
+  int macros = 0;
+
+  function automatic int add_macro();
+    macros++;
+    return macros - 1;
+  endfunction
+endpackage
+
 module ogu_tb;
 
   // SIZES
@@ -120,6 +141,9 @@ module ogu_tb;
   // RUN SETTINGS
   string test_name;
   string case_name;
+  string revision;
+  bit change1 = 0;               // gather reads win the staging banks while the window is full
+  bit macro_checks = 0;          // judge the staging bank and metadata buffer pins, seen by the probes
   real period_ns;
   real drive_ns;
   int unsigned random_state;
@@ -131,6 +155,9 @@ module ogu_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     drive_ns = period_ns / 8.0;
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
+    change1 = revision == "change1";
+    macro_checks = $test$plusargs("macro_checks");
     trace = $test$plusargs("trace");
   end
 
@@ -191,6 +218,7 @@ module ogu_tb;
   endfunction
 
   task automatic finish_run();
+    if (errors == 0) final_macro_checks();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -200,9 +228,14 @@ module ogu_tb;
     $finish;
   endtask
 
-  task automatic fail(string message);
+  // The macro checks report through this alone, because finish_run calls them.
+  function automatic void report_failure(string message);
     errors++;
     $display("check failed in cycle %0d (%s): %s", cycle, test_name, message);
+  endfunction
+
+  task automatic fail(string message);
+    report_failure(message);
     if (errors >= 20) finish_run();
   endtask
 
@@ -474,6 +507,7 @@ module ogu_tb;
       fail($sformatf("row %0d issued with %0d rows unreleased", issued, issued - released));
     if (soak_beats < (tile + 1) * group_tile_rows[soak_group])
       fail($sformatf("soak row %0d issued before the last row of soak tile %0d arrived", soak_rows, tile));
+    if (macro_checks) note_issue(index);
     slot = (cycle + 6) % HISTORY;
     plan_valid[slot] = 1;
     plan_row[slot] = int'(tc_issue_row);
@@ -511,6 +545,12 @@ module ogu_tb;
       tile_fire = 0;
       meta_fire = 0;
     end
+
+    if (macro_checks) begin
+      check_macros();
+      if (errors >= 20) finish_run();
+    end
+    if (macro_checks && tile_fire && tile_good && core_up) note_beat(int'(smem_tile_row));
 
     // north links against CONTROL.ENABLE
     if (!enable_off && !enable_on && cycle >= enable_off_cycle) begin
@@ -566,6 +606,7 @@ module ogu_tb;
               && (tile_group < group || (tile_group == group && tile_row == 0)))
             fail($sformatf("row %0d with an all-zero bitmap issued before row 0 of its tile arrived",
                            index - phase_first_word));
+          if (macro_checks) note_issue(index);
           issue_ring[index] = int'(tc_issue_row);
           issue_cycle[index] = cycle;
           slot = (cycle + 6) % HISTORY;
@@ -579,7 +620,7 @@ module ogu_tb;
             probe_index[slot] = index;
           end
           shadow_valid[tc_issue_row] = 0;
-          if (cycle >= tile_last_cycle[group] + 8) begin
+          if (cycle >= tile_last_cycle[group] + (change1 ? 20 : 8)) begin
             if (window_rows[group] == 0) window_first[group] = cycle;
             window_last[group] = cycle;
             window_rows[group]++;
@@ -836,6 +877,7 @@ module ogu_tb;
     ever_up = 1;
     quiet = 0;
     up_cycle = cycle;
+    macro_epoch = $realtime;
     if (cycle - release_cycle > 4) fail($sformatf("tc_online rose %0d edges after rst_n", cycle - release_cycle));
     if (!first_cycle_access) return;
 
@@ -950,6 +992,7 @@ module ogu_tb;
     release_core_reset(access, leftover);
   endtask
 
+  `include "ogu_tb_macros.svh"
   `include "ogu_tb_axi.svh"
   `include "ogu_tb_tests.svh"
 

@@ -101,7 +101,9 @@
   //
   // The steady-state window of a tile starts with its first tc_issue_valid at least eight cycles
   // after the last beat of its tile was taken, so that no tile write remains to take the banks,
-  // and ends with the tile's last tc_issue_valid. Rows are the tc_issue_valid pulses from the
+  // and ends with the tile's last tc_issue_valid. In the changed revision the last beat can still
+  // wait behind two others for up to five cycles each, so there the window starts twenty cycles
+  // after it. Rows are the tc_issue_valid pulses from the
   // first to the last cycle of the window, both counted, over the window's cycles, summed over
   // every tile but the first (whose metadata arrives with the tile). Each row is written into the
   // operand banks at a fixed five edges after its issue, so the rate of issues is the rate of
@@ -349,7 +351,9 @@
   endtask
 
   // Every request in staging bank 0, the window full without credits and a tile beat offered in
-  // every cycle, then the same link load against rows whose last request is granted first.
+  // every cycle, then the same link load against rows whose last request is granted first. The base
+  // revision writes a waiting beat at once. The changed revision gives the reads four cycles in five
+  // while the window is full, and writes a waiting beat within five cycles.
   task automatic test_write_priority();
     logic [31:0] full_before;
     logic [31:0] full_after;
@@ -386,6 +390,7 @@
 
     // a beat offered in every cycle while the window stays full
     watch_tile = 1;
+    watch_waits = 1;
     tile_stop_row = FOREVER;
     written_before = 0;
     written_cycle = cycle;
@@ -401,13 +406,24 @@
       written_cycle = ar_cycle;
     end
     watch_tile = 0;
+    watch_waits = 0;
     repeat (10) @(posedge clk);
     read_register(WINDOW_FULL_ADDR, full_after);
     read_register(CREDIT_STALL_ADDR, stall_after);
     $display("tile link with the window full: %0d beats taken in %0d cycles offered, longest wait %0d cycles",
              watch_taken, watch_offered, watch_longest_gap);
+    if (macro_checks)
+      $display("staging writes with the window full (revision %s): %0d, each %0d to %0d cycles after the beat could be written",
+               revision, watch_writes, watch_shortest_wait, watch_longest_wait);
     if (watch_longest_gap > 4) fail($sformatf("a tile beat waited %0d cycles for the link", watch_longest_gap));
     if (watch_taken < 200) fail("too few beats sent with the window full");
+    if (macro_checks && watch_writes < 200) fail("too few beats written with the window full");
+    if (macro_checks && change1 && watch_shortest_wait != 5)
+      fail($sformatf("a beat was written %0d cycles after it could be, before four cycles reserved for reads",
+                     watch_shortest_wait));
+    if (change1 && watch_taken > watch_offered / 5 + 2)
+      fail($sformatf("%0d beats taken in %0d cycles with the window full, at most one in five",
+                     watch_taken, watch_offered));
     if (int'(full_after - full_before) < ar_cycle - full_start - 8)
       fail($sformatf("WINDOW_FULL_CYCLES grew by %0d in %0d cycles", full_after - full_before, ar_cycle - full_start));
     if (int'(stall_after - stall_before) < ar_cycle - stall_start - 8)
@@ -423,9 +439,9 @@
     repeat (8) @(posedge clk);
     end_checks();
 
-    // Banks 0, 1, 0 and 3 in every row. A one-cycle gap in the beats gives the pick one cycle, so
-    // the rows alternate between a pick that grants slots 0, 1 and 3 and one that grants slot 2
-    // and issues the row.
+    // Banks 0, 0 and 3 in slots 0, 2 and 3 of every row, with a beat offered in every cycle. A one-cycle
+    // gap in the beats gives the pick one cycle while the writes take the others, so the rows alternate
+    // between a pick that grants slots 0 and 3 and one that grants slot 2 and issues the row.
     `WAIT_CYCLES_UNTIL(config_ready[second] && tile_group == second, 2000, "second tile not configured")
     tile_stop_row = 8;
     tile_gate_group = second;
@@ -434,26 +450,49 @@
     tile_stop_row = FOREVER;
     repeat (4) @(posedge clk);
     meta_gate_group = second;
+    if (change1) meta_stop_word = group_first_word[second] + 8;
     rows_before = issued;
     `WAIT_CYCLES_UNTIL(meta_index >= group_first_word[second] + 8, 200, "metadata of the second tile not taken")
     repeat (20) @(posedge clk);
-    if (issued != rows_before) fail("a row issued while a tile beat waited in every cycle");
+    if (!change1 && issued != rows_before) fail("a row issued while a tile beat waited in every cycle");
+    if (change1 && issued == rows_before) fail("no row issued with the window full and a beat waiting in every cycle");
     issued_last = 0;
     held = 0;
-    for (int tries = 0; tries < 12 && !held && tile_group == second; tries++) begin
+    if (change1) begin
+      // Eight rows fill the window, so the reads win until the last row is alone in it. That row then
+      // waits for gaps like every row of the base revision. One more row, alone in the window, then gets
+      // one pick.
+      for (int tries = 0; tries < 12 && issued < meta_index - phase_first_word; tries++) begin
+        tile_gap = 1;
+        repeat (8) @(posedge clk);
+      end
+      if (issued != meta_index - phase_first_word) fail("the rows of the second tile did not issue");
       rows_before = issued;
+      meta_stop_word++;
+      `WAIT_CYCLES_UNTIL(meta_index == meta_stop_word, 200, "ninth word of the second tile not taken")
+      repeat (12) @(posedge clk);
+      if (issued != rows_before || (macro_checks && staging_reads.size() != 0))
+        fail("a row alone in the window was granted while a tile beat waited in every cycle");
       tile_gap = 1;
       repeat (8) @(posedge clk);
-      held = issued_last && issued == rows_before && tile_group == second;
-      issued_last = issued > rows_before;
+      held = issued == rows_before && tile_group == second && (!macro_checks || staging_reads.size() == 2);
+    end else begin
+      for (int tries = 0; tries < 12 && !held && tile_group == second; tries++) begin
+        rows_before = issued;
+        tile_gap = 1;
+        repeat (8) @(posedge clk);
+        held = issued_last && issued == rows_before && tile_group == second;
+        issued_last = issued > rows_before;
+      end
     end
-    if (!held) fail("no row was left waiting for slot 2 after its slots 0, 1 and 3");
+    if (!held) fail("no row was left waiting for slot 2 after its slots 0 and 3");
 
     // core reset with slot 2 waiting, then a first row whose slots 2 and 3 wait for tile row 9
     core_reset(0.5, 6, 0, 0);
     config_defaults();
     release_hold = 0;
     tile_stop_row = 1;
+    meta_stop_word = FOREVER;
     meta_gate_group = FOREVER;
     tile_gate_group = FOREVER;
     fork
@@ -1193,6 +1232,7 @@
     tile_gate_group = FOREVER;
     tile_pause_until = 0;
     probe_reads = 0;
+    if (revision != "base" && revision != "change1") fail({"unknown revision ", revision});
     load_case();
     power_on();
     case (test_name)
