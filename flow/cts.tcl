@@ -246,9 +246,14 @@ estimate_parasitics -placement
 
 # Every macro input needs 55 ps of hold, which took about five hold buffers a pin when the macros were clocked
 # with the registers (8,523 at the clock tree in run F3). Most macro inputs have hundreds of picoseconds of
-# setup to spare, so each macro is clocked up to 60 ps ahead of the mean, as far as the setup of its inputs
-# allows with 30 ps left over, and never after the mean. The metadata buffers' address paths are the tight
-# ones, and clocking those buffers late put hold buffers on them (run F5's first clock tree).
+# setup to spare, so each macro is clocked up to 60 ps (at slow) ahead of the mean, as far as the setup of
+# its inputs allows with 30 ps left over, and never after the mean. The metadata buffers' address paths are
+# the tight ones, and clocking those buffers late put hold buffers on them (run F5's first clock tree).
+# A tap is judged at both corners, with the advance at fast scaled by the ratio of the means: judged at slow
+# alone, operand bank 4 came out 60 ps early at slow and on the mean at fast in run F5, and the hold buffers
+# for it on the shared read address cost banks 0 and 1 their setup. Taps more than 60 um away are left out,
+# since the wire's delay then outweighs the distance penalty (a metadata buffer tapped 175 um away came out
+# 77 ps late).
 proc macro_setup_slack {macro} {
   set worst 1e30
   foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
@@ -258,22 +263,78 @@ proc macro_setup_slack {macro} {
   }
   return $worst
 }
+proc corner_arrivals {pin_name} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $found clk slow] || ![dict exists $found clk fast]} { error "$pin_name has no clk arrival at both corners" }
+  return [list [sta::time_sta_ui [dict get $found clk slow]] [sta::time_sta_ui [dict get $found clk fast]]]
+}
+proc choose_tap_corners {candidates x y delays wanted scale} {
+  lassign $delays delay_slow delay_fast
+  lassign $wanted wanted_slow wanted_fast
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net slow fast points
+    set distance 1e30
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($::dbu))}]
+    }
+    if {$distance > 60.0} continue
+    set cost [expr {abs($slow + $delay_slow - $wanted_slow) + abs($fast + $delay_fast - $wanted_fast) / $scale + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $slow $fast $distance]
+    }
+  }
+  return $best
+}
+
+sta::worst_slack -max
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+set scale [expr {$mean_fast / $mean_slow}]
+set corner_taps {}
+dict for {root_name candidates} $taps {
+  set found {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} continue
+    lassign [corner_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow fast
+    lappend found [list $net $slow $fast $points]
+  }
+  dict set corner_taps $root_name $found
+}
+
 dict for {macro entry} $buffers {
   lassign $entry buffer x y root_name
-  set input [late_arrival [get_pins [$buffer getName]/A]]
-  set output [late_arrival [get_pins [$buffer getName]/Y]]
+  lassign [corner_arrivals [$buffer getName]/A] input_slow input_fast
+  lassign [corner_arrivals [$buffer getName]/Y] output_slow output_fast
   set slack [macro_setup_slack $macro]
-  set wanted [expr {max($target - 60.0, min($target, $output - ($slack - 30.0)))}]
-  lassign [choose_tap [dict get $taps $root_name] $x $y [expr {$output - $input}] $wanted] net arrival distance
+  set advance [expr {$mean_slow - max($mean_slow - 60.0, min($mean_slow, $output_slow - ($slack - 30.0)))}]
+  set wanted [list [expr {$mean_slow - $advance}] [expr {$mean_fast - $advance * $scale}]]
+  lassign [choose_tap_corners [dict get $corner_taps $root_name] $x $y \
+    [list [expr {$output_slow - $input_slow}] [expr {$output_fast - $input_fast}]] $wanted $scale] net slow fast distance
   if {$net ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
   }
-  puts [format "CTS: %s fed from %s (%.1f ps, %.1f um away), buffer %.1f ps, setup slack %.1f ps, wanted %.1f ps" \
-    $macro [$net getName] $arrival $distance [expr {$output - $input}] $slack $wanted]
+  puts [format "CTS: %s fed from %s (%.1f ps slow, %.1f ps fast, %.1f um away), setup slack %.1f ps, advance %.1f ps at slow" \
+    $macro [$net getName] $slow $fast $distance $slack $advance]
 }
 detailed_placement
 estimate_parasitics -placement
+
+sta::worst_slack -max
+puts [format "CTS: mean register arrival %.1f ps at slow, %.1f ps at fast" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+dict for {macro entry} $buffers {
+  lassign [corner_arrivals [[lindex $entry 0] getName]/Y] slow fast
+  puts [format "CTS: %s clocked at %.1f ps at slow, %.1f ps at fast" $macro $slow $fast]
+}
 
 # AXI_CLK BALANCE
 # Port budgets and the crossings between the two clocks count from each clock's mean register arrival, so
