@@ -86,12 +86,36 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   set touched $marked
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend changed $inst
+  }
+
+  # The nets of cells within 1.5 um of a new, moved or resized cell are rerouted too, clock nets aside. Kept,
+  # one of them stopped the router in run F5 (DRT-1231 on u_stage.input_data[71]/SE, a scan-enable pin whose
+  # net the repair had not touched).
+  set margin [expr {int(1.5 * $dbu)}]
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    dict set neighbours [$inst getName] $inst
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock] || [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+          [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+  set changed_names [lmap inst $changed {$inst getName}]
+  dict for {name inst} $neighbours {
+    set own [expr {$name in $changed_names}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {!$own && [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
     }
   }
   dict for {name net} $touched {
