@@ -100,3 +100,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
+include flow/change1.mk

@@ -43,10 +43,12 @@ layout-png: gds
 	  -rd out=$(FLOW_BUILD)/reports/layout.png -r flow/layout_png.py
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a Liberty timing model per corner, netlist, SPEF and SDC in build/flow/views
+# GDS, abstract LEF, a Liberty timing model and SPEF per corner, netlist and SDC by mode in build/flow/views
 handoff: gds
-	CORNER=slow $(OPENROAD_BATCH) flow/handoff.tcl > $(FLOW_BUILD)/logs/10_handoff_slow.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_handoff_slow.log; exit 1; }
-	CORNER=fast $(OPENROAD_BATCH) flow/handoff.tcl > $(FLOW_BUILD)/logs/10_handoff_fast.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_handoff_fast.log; exit 1; }
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner $(OPENROAD_BATCH) flow/handoff.tcl > $(FLOW_BUILD)/logs/10_handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/10_handoff_$$corner.log; exit 1; }; \
+	done
 	@ls $(FLOW_BUILD)/views
 
 # POWER VIEWS
@@ -93,7 +95,10 @@ checks:
 	echo "CHECKS PASS"
 
 # SIGN-OFF
+# Both revisions: the base, then change order 1 as an ECO on the base's final database. The target fails when
+# either sign-off or any own check fails.
 signoff: gds views handoff
 	signoff run signoff/ogu.toml -j $(THREADS) --out $(FLOW_BUILD)/signoff; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff-change1 signoff-change1 || status=1; \
 	exit $$status

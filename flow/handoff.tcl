@@ -1,4 +1,3 @@
-# Usage: CORNER=slow|fast openroad -exit -no_init flow/handoff.tcl
 # Each corner's timing view is written in a session of its own: with both corners loaded, the fast view
 # takes the slow clock-to-output delays and hides hold misses at the level above.
 set project_root $::env(PROJECT_ROOT)
@@ -9,7 +8,7 @@ set corner $::env(CORNER)
 file mkdir $views
 
 # LIBRARIES OF ONE CORNER
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
     lassign [split $group _] kind date
@@ -35,10 +34,11 @@ read_spef $results/final.spef
 
 # VIEWS
 write_timing_model -library_name ogu_$corner -cell_name ogu $views/ogu_$corner.lib
+# ASAP7 has one set of extraction rules, so the parasitics of every corner are the same extraction
+file copy -force $results/final.spef $views/ogu_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ogu.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/ogu.v
-  file copy -force $results/final.spef $views/ogu.spef
   file copy -force $results/final.gds $views/ogu.gds
   foreach mode {func shift} {
     file copy -force $project_root/constraints/ogu_$mode.sdc $views/ogu_$mode.sdc
