@@ -82,7 +82,11 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
       lappend locked $inst
     }
   }
+  # New cells keep two sites from their neighbours. Abutting, a hold buffer took the only access point of
+  # u_stage.input_data[71]/SE in run F5, and the router stopped (DRT-1231) even with that net rerouted.
+  set_placement_padding -global -left 2 -right 2
   detailed_placement
+  set_placement_padding -global -left 0 -right 0
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   set touched $marked
