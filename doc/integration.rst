@@ -2,8 +2,8 @@ Cottonwood-OGU integration notes
 ================================
 
 The unit sits in a strip of 362.88 x 90.72 um between shared memory on the north and the tensor core on the
-south. The staging banks fix its height, and the outline is fixed at RTL freeze, which is not yet declared
-(Cottonwood-OGU specification, section Floorplan). Ports, protocols and registers are defined in the
+south. The staging banks fix its height, and the outline was fixed at RTL freeze (Cottonwood-OGU
+specification, sections Floorplan and RTL freeze). Ports, protocols and registers are defined in the
 interface specification.
 
 Revisions
@@ -199,8 +199,45 @@ holds 530 and the west edge 148 (one every 0.57 um). The clock ports are at x = 
 Power
 -----
 
-The block runs at 0.7 V on one supply, ``VDD`` and ``VSS``, and draws about 60 mW (86 mA on each rail, an
-estimate until the first routed power run). The chip's upper grid must land on the block's M9 straps, which
+The block runs at 0.7 V on one supply, ``VDD`` and ``VSS``, and draws about 60 mW (86 mA on each rail). The sign-off
+power run of run F3 read 53.3 mW with the workload's activity, an estimate, since the macros' views are
+typical-only. The chip's upper grid must land on the block's M9 straps, which
 run north to south with each rail every 10.8 um. The block's IR budget assumes 16 um pads on a 30 um
 checkerboard centred on the die, 12 columns by three rows, VDD and VSS alternating along both axes. The
 block takes the whole 3% IR-drop limit by itself, so any drop in the chip's grid comes on top of it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the base revision's views to ``build/flow/views`` and ``make handoff-change1`` the
+changed revision's to ``build/change1/views``. Both come from the revision's final routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Source
+   * - ``ogu.gds``
+     - layout, standard cells merged, memories as their abstract shapes
+     - final DEF, streamed by KLayout with the kit's cell GDS
+   * - ``ogu.lef``
+     - abstract with pins and blockages of the used layers
+     - final database
+   * - ``ogu_slow.lib``, ``ogu_typical.lib``, ``ogu_fast.lib``
+     - timing model at SS, TT and FF
+     - final database with the extracted parasitics and the ``func`` constraints, one corner per session,
+       without the constraints' driving cells
+   * - ``ogu_slow.spef``, ``ogu_typical.spef``, ``ogu_fast.spef``
+     - parasitics
+     - one extraction of the final database: ASAP7 has one set of extraction rules, so the three files hold
+       the same values
+   * - ``ogu.v``
+     - netlist without taps, fill and decaps
+     - final database
+   * - ``ogu_func.sdc``, ``ogu_shift.sdc``, ``ogu_flow.sdc``
+     - constraints of each mode, and the flow's own
+     - ``constraints/``
+
+The memories have typical views only, which every corner reads with a 10% derate. Every figure that goes
+through a memory (its paths in the timing models, power, IR drop) is therefore an estimate.
