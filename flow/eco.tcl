@@ -82,11 +82,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
       lappend locked $inst
     }
   }
-  # New cells keep two sites from their neighbours. Abutting, a hold buffer took the only access point of
-  # u_stage.input_data[71]/SE in run F5, and the router stopped (DRT-1231) even with that net rerouted.
-  set_placement_padding -global -left 2 -right 2
   detailed_placement
-  set_placement_padding -global -left 0 -right 0
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   set touched $marked
@@ -128,7 +124,30 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   set changed_nets [dict size $touched]
   puts "ECO: $changed_nets nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+
+  # The router can stop at once on a pin without an access point (DRT-1231), on u_stage.input_data[71]/SE in
+  # run F5. The nets of that pin's cell then lose their wires too, and the router starts again.
+  for {set attempt 0} {1} {incr attempt} {
+    set listing $reports/8_eco_route_$attempt.log
+    if {![catch {tee -file $listing [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1]} message]} break
+    set channel [open $listing]
+    set blind [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt >= 3 || ![llength $blind]} { error "ECO route failed: $message" }
+    global_route -start_incremental
+    foreach {line pin} $blind {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed_nets
+      }
+      puts "ECO: the nets of [$inst getName] are rerouted too, after DRT-1231 on $pin"
+    }
+    global_route -end_incremental
+  }
   set fill_cells {}
   foreach vt {L R SL} {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$vt }
