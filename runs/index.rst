@@ -190,6 +190,26 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - 27,870 die
      - :doc:`t1_turned_banks`
+   * - F5 closure run (port-register leaves, macro clock offset, metadata gap of 2.16 um)
+     - 44a6329
+     - detailed route (0 markers); ECO and sign-off below
+     - -5.1
+     - -5.1
+     - -12.3
+     - 0
+     - 0
+     - 44,378 cells
+     - :doc:`f5_closure`
+   * - E1 change order 1 as an ECO on F3's database
+     - 44a6329 and eco/change1.patch
+     - ECO route (1 marker, the base's)
+     - +7.8
+     - 0
+     - +2.8
+     -
+     - 1
+     - 14 cells changed
+     - :doc:`e1_change1_on_f3`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18

@@ -1,0 +1,98 @@
+F5: closure run on the frozen RTL
+=================================
+
+Run F5 took the frozen RTL (44a6329) from synthesis to sign-off with the flow of e661aa7 and the ECO
+script of 38d95be, on 8 to 12 threads, in a clone of its own. It was run stage by stage, as the clock
+tree's changes were judged on its placement: the floorplan and placement ran twice, the clock tree three
+times and global route twice, and the ECO stage was started again after it stopped (below). It is a
+closure run, not the release run of the base revision.
+
+Changes against run F3
+----------------------
+
+- The two metadata buffers stand eight rows (2.16 um) apart. Four rows, as in run F4, left every west-edge
+  pin of buffer 1 off its M4 track, which trial T1's pin access showed (138 DRT-0418 warnings). 2.16 um is
+  a multiple of both the row (0.27 um) and the M4 track pitch (0.048 um).
+- The placement stage legalizes the bank select's fence before its repair (trial P7).
+- Port registers: every ungated leaf with a port register more than 15 ps after the mean register arrival
+  is moved to a new buffer fed from its parent's input. The tree builder had given clkbuf_3_4_0_clk_regs
+  13 leaves and 39.5 fF in run F3, and its 52.8 ps edge made each leaf take 65 ps, which put the east-end
+  metadata registers 47 ps after the mean. F5 moved 18 leaves.
+- Macro clocks: each macro is clocked up to 60 ps ahead of the mean register arrival at slow, as far as
+  the setup of its inputs allows with 30 ps left over, and never after the mean. In run F3, 5,319 of the
+  10,584 hold buffers served macro inputs, nearly all write data (``make hold-buffers``,
+  ``scripts/report_hold_buffers.tcl``).
+- A clock pin over 60 ps of slew has its driver upsized before it gets a buffer of its own.
+- The routing stage no longer counts access points, a check that could never fire (``getAccessPoints``
+  returns one handle for every pin). A pin without one stops the router itself (DRT-0073).
+
+Clock tree
+----------
+
+The first clock tree, with the port-register threshold at 55 ps in late-arrival terms against a mean
+taken midway, moved three leaves and ended at -46.2 ps on ``u_meta.write_word``. The cause was upstream
+of those registers: the other east-end metadata registers (``u_meta.input_valid``, ``stage1_load``) came
+60 ps after the mean at fast, so hold repair put three buffers on ``smem_meta_valid``, which the write
+paths share (116 ps at slow). With 15 ps, measured in late arrival throughout, the same stage on the same
+placement ended at +0.9 ps.
+
+The second kept the metadata buffers at their first-round arrival, 57 ps after the mean, since their
+address setup was short. Hold repair then put nine buffers on the decode-to-address path, and the stage
+ended at -79.4 ps on ``u_meta.gen_buffer[1]``. Macros now never go after the mean, and the leaf moves
+come before the macro taps, so that the taps see the tree as it ends.
+
+The third, which F5 kept, ended at -20.4 ps (TNS -59.2 ps) on three metadata address pins, with 5,255
+hold buffers against F3's 8,523.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cells
+     - Time
+   * - placement (``func``, ideal clocks)
+     - +2.0
+     - 0
+     -
+     - 35,012
+     - 8 min (global placement and placement)
+   * - clock tree and repair
+     - -20.4
+     - -59.2
+     - +3.6
+     - 41,583 (5,255 hold buffers)
+     - 7 min
+   * - global route and repair
+     - -19.4
+     - -196.5
+     - +13.8
+     - 44,378 (2,786 hold buffers)
+     - 33 min
+   * - detailed route, extracted
+     - -5.1
+     - -5.1
+     - -12.3
+     - 44,378
+     - 80 min, no marker left
+
+ECO stage
+---------
+
+The extracted routed block read -5.1 ps of setup at slow on one endpoint (``u_xbar.out_data[292]``) and
+-12.3 ps of hold at fast on 11 endpoints (scan inputs and metadata write data). The ECO stage stopped four
+times before it ran through:
+
+- ``repair_timing -setup`` stopped with RSZ-0074, since rebuffering asks for the global route of a net,
+  which a routed database read from disk does not carry. Setup is now mended by sizing and pin swaps only,
+  which took one VT swap.
+- Its detailed route then stopped with DRT-1231 on ``u_stage.input_data[71]/SE``, three times: with only
+  the repaired nets rerouted, with the nets of every cell within 1.5 um of a change as well, and with the
+  new cells kept two sites from their neighbours (dropped again). The pin's net had not been touched in the
+  first of these. The stage now reads the pin from the router's log, removes the wires of every net on that
+  pin's cell and starts the router again, at most three times. One restart was needed.

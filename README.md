@@ -15,50 +15,55 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 ## Status
 
-The design is **not signed off**. Run F3 was `make signoff` from a clean checkout on the frozen RTL
-(44a6329) with the flow of b6d75f7: synthesis, placement, clock trees, global and detailed routing, the ECO
-stage, GDS, hand-off views, the whole `signoff run signoff/ogu.toml` in both modes at SS, TT and FF, and
-the own checks (runs/f3_make_signoff.rst). With the pending list brought up to date, its sign-off ends in
-SIGNOFF OPEN with two items open, each in `signoff/pending`.
+The design is **not signed off**, in either revision. The last whole sign-off is that of run F3, `make
+signoff` from a clean checkout on the frozen RTL (44a6329) with the flow of b6d75f7, which ended in SIGNOFF
+OPEN (runs/f3_make_signoff.rst). The figures in the table below are from that run unless they name
+another. Since F3 the flow has changed at the clock tree, the ECO stage and the floorplan, and run F5 took
+those changes from synthesis through detailed routing; its ECO stage and sign-off had not finished when
+this was written (runs/f5_closure.rst).
 
-- Closed: RTL at full size with `LANES` = 32 and RTL freeze (doc/specification.rst, section RTL freeze);
-  the reference model; the bench (12 runs, with the second review's directed cases), coverage (100% of
-  lines and branches) and mutants; gate-level simulation, equivalence and RTL comparison of the final
-  netlist; crossings and structure; setup (+7.9 ps at SS) and hold (+2.8 ps at FF) in both modes at every
-  corner; clock-pin slew (51.6 ps at TT) and data slew; a buffer at every port; both clock trees; global
-  route without overflow and every macro channel below 85%; clean access to every macro pin; power, static
-  IR drop (1.72% on VDD and 1.96% on VSS against the 2% design goal and the specification's 3%), DRC and
-  LVS; the own checks (four-state, SLVT share, macro channels, scan shift through all 16 chains, reset
-  fan-out); hand-off views; and `make signoff` from a clean checkout, which F3 needed six starts for
-  (four stops on new flow code, and the ECO stage's stamp written by hand after it stopped on the marker;
-  runs/f3_make_signoff.rst).
-- Open, each in `signoff/pending`: port-register skew at SS of 47.0 ps against 45.5 ps on 20 of 1,227
-  registers at the east end (TT and FF pass); one router marker on M4 where the two metadata buffers abut;
-  and utilization (43.0% placed, 46.3% routed, against 48%, which the 4:1 outline and the upright staging
-  banks exclude).
-- Since F3, the floorplan stands the two metadata buffers four rows apart (ad80dbe), to remove the marker's
-  cause. Run F4 took that floorplan through global route, where repair left setup 15.8 ps short on the
-  metadata write paths beside the moved buffer; its detailed route did not finish, so the change is not yet
-  shown to clear the marker (runs/index.rst).
-- Since F3, the placement stage legalizes the bank select's fence before its repair, which takes placed
-  setup from -84.9 ps to +3.6 ps at SS with ideal clocks (trial P7 on F3's global placement,
-  runs/index.rst); the stages after placement have not been run on it.
-- Not started: change order 1.
+- Closed in F3: RTL at full size with `LANES` = 32 and RTL freeze (doc/specification.rst, section RTL
+  freeze); the reference model; the bench, coverage (100% of lines and branches) and mutants;
+  gate-level simulation, equivalence and RTL comparison of the final netlist; crossings and structure;
+  setup (+7.9 ps at SS) and hold (+2.8 ps at FF) in both modes at every corner; clock-pin slew and data
+  slew; a buffer at every port; both clock trees; global route without overflow and every macro channel
+  below 85%; power, static IR drop, DRC and LVS; the own checks; hand-off views.
+- Router markers: F5's detailed route ended with none (F3 kept one on M4 where the metadata buffers
+  abutted). The buffers now stand 2.16 um apart, a multiple of both the row and the M4 track pitch.
+- Port-register skew: F3 read 47.0 ps against 45.5 ps at SS. The clock tree now moves every ungated leaf
+  whose port registers come more than 15 ps after the mean one level up, and on F5's routed block (flow
+  extraction, SS, late arrivals) the port registers lie between 22 ps before and 28 ps after the mean
+  register arrival. Sign-off has not judged it yet, so the pending row stays.
+- Hold buffers: the macros are now clocked up to 60 ps ahead of the registers, as far as their input
+  setup allows. The clock-tree stage inserted 5,255 hold buffers in F5 against 8,523 in F3, and global
+  route 2,786 against 2,046; the routed block has 44,378 cells against 46,798
+  (`make hold-buffers`, runs/f5_closure.rst).
+- Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). Turned at the locked outline, the
+  staging banks have no access point on any of their 1,068 pins (trial T1, runs/t1_turned_banks.rst), so
+  the banks stay upright and the core stays 86.4 um tall. That is one attempt of the three that a miss
+  needs; the other ways we know of change the memories that the requirements fix, and were not run.
+- Utilization stays below 48% for the same reason (43.1% placed in F5).
+- Change order 1: the patch, its synthesis, the ECO script, the 300-cell check and its own sign-off
+  configuration are in (`make eco-change1`, `make signoff-change1`). Run E1 took the change onto F3's
+  routed database: 14 cells changed, setup +7.8 ps and hold +2.8 ps at sign-off, and partial sign-off
+  runs passed every check except the base's port skew and M4 marker (runs/e1_change1_on_f3.rst). It has not
+  run on F5's database, and no whole sign-off of the changed revision has run.
+- Not done: the release run of either revision, and release 1.0.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run) | bench `test=workload`, sign-off run of F3 at b6d75f7 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (survivors 16, 19, 95, none visible at a port) | sign-off run of F3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 with the macro-access bench (survivor 19, unreachable); 28 of 30 and 19 of 20 by the bench alone | `make test` at 8c449af |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off run of F3 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,707 synthesized, 34,893 placed, 46,813 routed | F3 |
+| Cells | about 50,000 (estimate) | 33,707 synthesized, 35,012 placed, 41,583 after the clock tree (5,255 of them hold buffers), 44,378 after global route (2,786 more hold buffers) and routed | F5 (F3: 46,813 routed) |
 | Setup at SS, 909 ps | 0 ps or better | +7.9 ps | sign-off run of F3 |
 | Hold | 0 ps or better | +2.8 ps at FF | sign-off run of F3 |
-| Port-register skew | 45.5 ps (5% of the period) | 47.0 ps at SS, open; TT and FF pass | sign-off run of F3 |
+| Port-register skew | 45.5 ps (5% of the period) | 47.0 ps at SS, open; TT and FF pass. F5, flow extraction at SS: 28 ps | sign-off run of F3; F5 routed |
 | Clock-pin slew at TT | 60 ps | 51.6 ps | sign-off run of F3 |
-| Utilization | 48% | 40.36% synthesized, 43.0% placed, 46.3% routed, open | F3 |
-| Outline | 4:1 | 362.88 x 90.72 um | F3 |
+| Utilization | 48% | 40.36% synthesized, 43.1% placed, open | F5 (F3: 46.3% routed) |
+| Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | F3, F5; trial T1 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
 | SLVT share | 25% at most | 0.93% (437 of 46,813 cells) | `make checks` in F3 |
 | Scan chains | 16 | 16, shift simulation passes through all | `make checks` in F3 |
@@ -66,8 +71,8 @@ SIGNOFF OPEN with two items open, each in `signoff/pending`.
 | Power | about 60 mW (budget) | 53.3 mW with the workload's activity | sign-off run of F3 |
 | Static IR drop | 3% per rail | 1.72% VDD, 1.96% VSS | sign-off run of F3 |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of F3 |
-| Router markers | none | 1 (M4 spacing where the metadata buffers abut), open | sign-off run of F3 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN | sign-off run of F3 |
+| Router markers | none | 0 after detailed route in F5; 1 in F3 (M4 spacing where the metadata buffers abutted) | F5 route stage |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (base); changed revision not run whole | sign-off run of F3 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
