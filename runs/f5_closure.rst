@@ -1,9 +1,10 @@
 F5: closure run on the frozen RTL
 =================================
 
-Run F5 took the frozen RTL (44a6329) from synthesis to sign-off with the flow of e661aa7 and the ECO
-script of 38d95be, on 8 to 12 threads, in a clone of its own. It was run stage by stage, as the clock
-tree's changes were judged on its placement: the floorplan and placement ran twice, the clock tree three
+Run F5 took the frozen RTL (44a6329) through synthesis, placement, the clock tree, global and detailed
+route with the flow of e661aa7, and into the ECO stage with the ECO script of 9b99ce2, on 8 to 12 threads,
+in a clone of its own. It was run stage by stage, as the clock tree's changes were judged on its
+placement: the floorplan and placement ran twice, the clock tree three
 times and global route twice, and the ECO stage was started again after it stopped (below). It is a
 closure run, not the release run of the base revision.
 
@@ -43,6 +44,17 @@ come before the macro taps, so that the taps see the tree as it ends.
 
 The third, which F5 kept, ended at -20.4 ps (TNS -59.2 ps) on three metadata address pins, with 5,255
 hold buffers against F3's 8,523.
+
+Global route then read -19.4 ps on the read address of operand banks 0 and 1 (``tc_rd_addr`` to
+``raddr_in``). The macro taps had been judged at slow only: bank 4 came out 60 ps ahead of the mean at
+slow but on the mean at fast, so hold repair put eight buffers on the ``tc_rd_addr`` trunk that all eight
+banks share, and banks 0 and 1, advanced at slow, lost the setup. Routing went ahead, since the extracted
+block usually reads better than global route (it did: -5.1 ps on another endpoint).
+
+After F5, the taps are judged at both corners, with the advance at fast scaled by the ratio of the means,
+and taps more than 60 um away are left out (35622d2). On F5's placement the clock-tree stage then ended at
++1.1 ps (TNS 0) and +3.6 ps of hold at FF, with 5,756 hold buffers; the operand banks came 30 to 46 ps ahead
+of the mean at fast and 48 to 66 ps at slow. That version has not been taken through global route.
 
 Stages
 ------
