@@ -2,8 +2,8 @@ F5: closure run on the frozen RTL
 =================================
 
 Run F5 took the frozen RTL (44a6329) through synthesis, placement, the clock tree, global and detailed
-route with the flow of e661aa7, and into the ECO stage with the ECO script of 9b99ce2, on 8 to 12 threads,
-in a clone of its own. It was run stage by stage, as the clock tree's changes were judged on its
+route with the flow of e661aa7, then through the ECO stage with the ECO script of 9b99ce2 and a partial
+sign-off, on 8 to 12 threads, in a clone of its own. It was run stage by stage, as the clock tree's changes were judged on its
 placement: the floorplan and placement ran twice, the clock tree three
 times and global route twice, and the ECO stage was started again after it stopped (below). It is a
 closure run, not the release run of the base revision.
@@ -92,6 +92,18 @@ Stages
      - -12.3
      - 44,378
      - 80 min, no marker left
+   * - ECO, extracted (flow)
+     - +0.7
+     - 0
+     - +3.9
+     - 44,389 (11 hold buffers, 1 VT swap)
+     - 74 min for the run that finished, 379 nets rerouted, no marker left
+   * - partial sign-off (SS; hold at FF)
+     - -17.0
+     - -121
+     - +3.9
+     -
+     - 7 min on 12 threads
 
 ECO stage
 ---------
@@ -108,3 +120,41 @@ times before it ran through:
   new cells kept two sites from their neighbours (dropped again). The pin's net had not been touched in the
   first of these. The stage now reads the pin from the router's log, removes the wires of every net on that
   pin's cell and starts the router again, at most three times. One restart was needed.
+
+The run that finished took 74 minutes. Its detailed route behaved like a full one (21,141 violations after
+the first iteration, then 3,867, 2,859, 8 and none), with one restart after DRT-1231.
+
+Sign-off
+--------
+
+Only part of the sign-off ran: ``signoff run signoff/ogu.toml --only
+corners,parasitics,slack,clocks,routing,placement,goals`` on the ECO's database, with the bench and
+sign-off files of 90000cd. GDS, DRC, LVS, power, IR drop, the netlist checks and the own checks were not
+run, and neither was the change order's ECO on this database.
+
+- Port-register skew passes at every corner: 35.7 ps at SS, 26.0 ps at TT and 21.2 ps at FF against
+  45.5 ps (F3: 47.0, 40.2 and 36.0 ps). The worst register is now ``u_sched.read_address[4]``, not the
+  metadata write registers.
+- Routing passes: no marker, so the M4 marker of F2 and F3 is gone.
+- Hold passes: +3.9 ps at FF, +12.0 ps at TT and +20.2 ps at SS.
+- Setup misses at SS in ``func`` by 17.0 ps on 12 endpoints, all on the operand banks' read address from
+  ``tc_rd_addr`` (TT +146 ps, FF +228 ps, ``shift`` passes). This is the global-route miss above, which the
+  routed block and the ECO did not recover; the flow's own view read +0.7 ps on the same database.
+- Clock-pin slew at TT misses on 2 of 6,024 pins, 63.2 ps against 60 ps
+  (``u_sched.gen_queue[19].entry[25]``). The clock-tree stage holds pins to 60 ps at slow on placement
+  estimates, with no margin for the extracted wires. F3 read 51.6 ps.
+- The die-area goal misses as before (32,920 um2).
+
+::
+
+    FAIL  slack        35 of 36 items passed, 110 s
+            fail setup/func/SS: -0.017006 ns (at least 0), tc_rd_addr[2] to u_opnd.gen_bank[1].u_bank.u_mem/raddr_in[2]; 12 of 13925 endpoints miss, by 0.1211 ns in all
+    FAIL  routing      6 of 7 items passed, 280 s
+            fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row ogu:routing:rules/Metal_Spacing/M4: remove the row
+    FAIL  clocks       14 of 17 items passed, 414 s
+            fail slew/func/TT: 63.214 ps (at most 60), u_sched.gen_queue[19].entry[25]$_DFF_P_/CLK; 2 of 6024 pins over
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row ogu:clocks:port_skew/func/SS/clk: remove the row
+
+The two pending rows that nothing failed under are removed, and rows for the setup and slew misses are in.
+The next run takes the two-corner taps of 35622d2 through global route, where the read-address paths
+must be judged before routing, and needs a slew margin at the clock-tree stage.

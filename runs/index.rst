@@ -192,13 +192,13 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - :doc:`t1_turned_banks`
    * - F5 closure run (port-register leaves, macro clock offset, metadata gap of 2.16 um)
      - 44a6329
-     - detailed route (0 markers); ECO and sign-off below
-     - -5.1
-     - -5.1
-     - -12.3
+     - ECO and partial sign-off (port skew and routing pass)
+     - -17.0
+     - -121
+     - +3.9
      - 0
      - 0
-     - 44,378 cells
+     - 44,389 cells
      - :doc:`f5_closure`
    * - E1 change order 1 as an ECO on F3's database
      - 44a6329 and eco/change1.patch

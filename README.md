@@ -17,27 +17,28 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. The last whole sign-off is that of run F3, `make
 signoff` from a clean checkout on the frozen RTL (44a6329) with the flow of b6d75f7, which ended in SIGNOFF
-OPEN (runs/f3_make_signoff.rst). The figures in the table below are from that run unless they name
-another. Since F3 the flow has changed at the clock tree, the ECO stage and the floorplan, and run F5 took
-those changes from synthesis through detailed routing; its ECO stage and sign-off had not finished when
-this was written (runs/f5_closure.rst).
+OPEN (runs/f3_make_signoff.rst). Run F5 took the frozen RTL through the changed clock tree, ECO stage and
+floorplan of e661aa7 and 9b99ce2, and a partial sign-off (timing, clocks, routing, placement, goals) on its
+final database (runs/f5_closure.rst). The table below names the run of each figure.
 
-- Closed in F3: RTL at full size with `LANES` = 32 and RTL freeze (doc/specification.rst, section RTL
-  freeze); the reference model; the bench, coverage (100% of lines and branches) and mutants;
-  gate-level simulation, equivalence and RTL comparison of the final netlist; crossings and structure;
-  setup (+7.9 ps at SS) and hold (+2.8 ps at FF) in both modes at every corner; clock-pin slew and data
-  slew; a buffer at every port; both clock trees; global route without overflow and every macro channel
+- Closed in F3 and not rerun since: RTL at full size with `LANES` = 32 and RTL freeze; the reference
+  model; gate-level simulation, equivalence and RTL comparison of the final netlist; crossings and
+  structure; data slew and a buffer at every port; global route without overflow and every macro channel
   below 85%; power, static IR drop, DRC and LVS; the own checks; hand-off views.
-- Router markers: F5's detailed route ended with none (F3 kept one on M4 where the metadata buffers
-  abutted). The buffers now stand 2.16 um apart, a multiple of both the row and the M4 track pitch.
-- Port-register skew: F3 read 47.0 ps against 45.5 ps at SS. The clock tree now moves every ungated leaf
-  whose port registers come more than 15 ps after the mean one level up, and on F5's routed block (flow
-  extraction, SS, late arrivals) the port registers lie between 22 ps before and 28 ps after the mean
-  register arrival. Sign-off has not judged it yet, so the pending row stays.
+- Closed in F5: port-register skew (35.7 ps at SS, 26.0 at TT, 21.2 at FF against 45.5 ps; F3 read 47.0
+  at SS), after the clock tree moved every ungated leaf with a late port register one level up; router
+  markers (none after detailed route and the ECO; F3 kept one on M4 where the metadata buffers abutted,
+  and they now stand 2.16 um apart); hold (+3.9 ps at FF).
+- Open in F5: setup at SS in `func`, -17.0 ps on 12 operand-bank read-address endpoints (TT, FF and
+  `shift` pass), because the macro clock taps were chosen at slow only (now chosen at both corners,
+  35622d2, not yet routed); clock-pin slew at TT, 63.2 ps against 60 on 2 of 6,024 pins (F3: 51.6 ps).
+- The bench (12 runs, and 6 more with probes on the macros), coverage (100% of lines and branches) and
+  mutants (29 of 30 and 20 of 20) passed on the base revision in `make test` at 8c449af; the changed
+  revision's bench passed in the sign-off runs of run E1.
 - Hold buffers: the macros are now clocked up to 60 ps ahead of the registers, as far as their input
   setup allows. The clock-tree stage inserted 5,255 hold buffers in F5 against 8,523 in F3, and global
-  route 2,786 against 2,046; the routed block has 44,378 cells against 46,798
-  (`make hold-buffers`, runs/f5_closure.rst).
+  route 2,786 against 2,046; the final block has 44,389 cells against 46,813 (runs/f5_closure.rst;
+  `make hold-buffers` classes them by the endpoints they serve).
 - Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). Turned at the locked outline, the
   staging banks have no access point on any of their 1,068 pins (trial T1, runs/t1_turned_banks.rst), so
   the banks stay upright and the core stays 86.4 um tall. That is one attempt of the three that a miss
@@ -57,11 +58,11 @@ this was written (runs/f5_closure.rst).
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 with the macro-access bench (survivor 19, unreachable); 28 of 30 and 19 of 20 by the bench alone | `make test` at 8c449af |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off run of F3 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,707 synthesized, 35,012 placed, 41,583 after the clock tree (5,255 of them hold buffers), 44,378 after global route (2,786 more hold buffers) and routed | F5 (F3: 46,813 routed) |
-| Setup at SS, 909 ps | 0 ps or better | +7.9 ps | sign-off run of F3 |
-| Hold | 0 ps or better | +2.8 ps at FF | sign-off run of F3 |
-| Port-register skew | 45.5 ps (5% of the period) | 47.0 ps at SS, open; TT and FF pass. F5, flow extraction at SS: 28 ps | sign-off run of F3; F5 routed |
-| Clock-pin slew at TT | 60 ps | 51.6 ps | sign-off run of F3 |
+| Cells | about 50,000 (estimate) | 33,707 synthesized, 35,012 placed, 41,583 after the clock tree (5,255 of them hold buffers), 44,378 after global route (2,786 more hold buffers), 44,389 after the ECO | F5 (F3: 46,813) |
+| Setup at SS, 909 ps | 0 ps or better | -17.0 ps in `func` on 12 endpoints, open; TT, FF and `shift` pass (F3: +7.9 ps) | partial sign-off of F5 |
+| Hold | 0 ps or better | +3.9 ps at FF (F3: +2.8 ps) | partial sign-off of F5 |
+| Port-register skew | 45.5 ps (5% of the period) | 35.7 ps at SS, 26.0 at TT, 21.2 at FF (F3: 47.0 at SS) | partial sign-off of F5 |
+| Clock-pin slew at TT | 60 ps | 63.2 ps on 2 of 6,024 pins, open (F3: 51.6 ps) | partial sign-off of F5 |
 | Utilization | 48% | 40.36% synthesized, 43.1% placed, open | F5 (F3: 46.3% routed) |
 | Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | F3, F5; trial T1 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
@@ -71,7 +72,7 @@ this was written (runs/f5_closure.rst).
 | Power | about 60 mW (budget) | 53.3 mW with the workload's activity | sign-off run of F3 |
 | Static IR drop | 3% per rail | 1.72% VDD, 1.96% VSS | sign-off run of F3 |
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of F3 |
-| Router markers | none | 0 after detailed route in F5; 1 in F3 (M4 spacing where the metadata buffers abutted) | F5 route stage |
+| Router markers | none | none (F3: 1, M4 spacing where the metadata buffers abutted) | partial sign-off of F5 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (base); changed revision not run whole | sign-off run of F3 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
