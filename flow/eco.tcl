@@ -89,9 +89,11 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   remove_fillers
   global_route -start_incremental
   # Setup is mended by sizing and pin swaps only: rebuffering needs global routes of the nets it changes,
-  # which a routed database read from disk does not have (RSZ-0074 in run F5)
+  # which a routed database read from disk does not have (RSZ-0074 in run F5). The 5 ps margin covers the
+  # new wires of the changed cells, which are extracted only after this repair (run R1 stopped at +2.1 ps
+  # with no margin).
   if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   if {$hold_before < 0} { repair_timing -hold -hold_margin 3 -allow_setup_violations }
 
