@@ -95,15 +95,18 @@ checks:
 	echo "CHECKS PASS"
 
 # SIGN-OFF
-# Both revisions: the base, then change order 1 as an ECO on the base's final database. Once the base's ECO
-# stage has written that database, the base's GDS and sign-off run beside the change's ECO, which is the longer
-# branch; sign-off runs take SIGNOFF_THREADS, so that both branches together use THREADS plus SIGNOFF_THREADS.
-# Each branch runs its sign-off, hand-off views and own checks whatever the others give, and the target fails
-# after both branches when any of them failed.
-SIGNOFF_THREADS ?= 3
+# Both revisions, one after the other: the base, then change order 1 as an ECO on the base's final database.
+# They cannot run side by side, since a sign-off run holds about 18.5 GB and the change's detailed route about
+# 24 GB (run R2, whose change order branch the kernel's out-of-memory handler stopped). Each branch runs its
+# sign-off, hand-off views and own checks whatever the others give, and the target fails after both branches
+# when any of them failed.
+SIGNOFF_THREADS ?= 6
 .PHONY: signoff-base signoff-both
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-both
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-both || status=1; \
+	exit $$status
 
 signoff-base: gds views
 	signoff run signoff/ogu.toml -j $(SIGNOFF_THREADS) --out $(FLOW_BUILD)/signoff; status=$$?; \

@@ -7,7 +7,7 @@ ogu,bench_gather_rows_per_kcycle,1000
 ogu,bench_gather_rows_per_kcycle_whole_run,658
 ogu,bench_gather_rows_per_kcycle_window_end_ns,584
 ogu,bench_gather_rows_per_kcycle_window_start_ns,295
-ogu,cell_area_um2,5991.75
+ogu,cell_area_um2,5804.92
 ogu,core_area_um2,30979.6
 ogu,die_area_um2,32920.5
 ogu,excepted_endpoints,31
