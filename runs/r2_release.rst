@@ -15,6 +15,32 @@ and the kernel's out-of-memory handler stopped its detailed route at 09:31 (the 
 the router 24 GB, on a 47 GB machine). ``make signoff`` now runs the two branches one after the other.
 The change order's ECO was started again by hand on R2's build at 09:55 and stopped by the same handler, and
 a third time at 10:18 on 6 threads, while the base's sign-off run was in its lighter checks.
+That ECO finished at 11:19 (60 minutes, 278, 154, 155, 3, 1, 1 and 0 router violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (R2, flow)
+     - Change order 1 ECO (flow)
+   * - Setup WNS at SS
+     - +6.4 ps
+     - +6.6 ps
+   * - Hold WNS at FF
+     - +2.1 ps
+     - +2.1 ps
+   * - Cells added, removed, moved or resized (``scripts/check_eco_cells.tcl``)
+     -
+     - 14 of 300 (12 added, 2 removed)
+   * - Nets rerouted, router markers left
+     -
+     - 18, none
+   * - Worst slack through the new cells at SS and FF
+     -
+     - +66.8 ps setup, +18.8 ps hold
+
+The three new flops hang on the existing leaf ``clknet_leaf_46_clk_regs`` and enter the scan chain ahead of
+``u_bank_select/reserve``. The changed revision's sign-off run was started by hand afterwards.
 
 Changes against run R1
 ----------------------
@@ -197,8 +223,8 @@ routed block. It is listed in ``signoff/pending``.
 What did not run
 ----------------
 
-- The change order's branch: ECO, GDS, sign-off run, 300-cell check, scan shift simulation and views of
-  the changed revision. Release 1.0 was therefore not made.
+- The change order's branch inside the run. Its ECO and 300-cell check ran by hand afterwards; its GDS,
+  sign-off run, scan shift simulation and views did not finish in this record. Release 1.0 was not made.
 - The leaf split for the clock-pin slew (a second buffer for half of the slow scheduler leaf's sinks, on
   the routed database) was started as a trial on R1's routed database before R2 reached detailed routing,
   and stopped unfinished to leave R2's router the memory.

@@ -32,8 +32,11 @@ failed:
 
 The change order's branch did not finish inside R2. It ran beside the base's sign-off run, and the kernel's
 out-of-memory handler stopped its detailed route. `make signoff` now runs the two branches one after the
-other. The change order's ECO was started again by hand on R2's database after the run; it had not
-finished when this status was written, and the changed revision has no sign-off run.
+other. Run again by hand on R2's final database after the run (6 threads, 60 minutes), the change order's
+ECO added 12 cells and removed 2 (14 of the 300 allowed, `scripts/check_eco_cells.tcl`), rerouted 18 nets
+with no router marker left, and read +6.6 ps of setup at SS and +2.1 ps of hold at FF in the flow's view.
+Its sign-off run was started by hand after that; the changed revision has no sign-off result in this
+status.
 
 - Closed in R2: setup at SS, TT and FF in both modes (+6.4 ps at SS, which is below F3's +7.9), hold (+2.1
   ps at FF, below F3's +2.8), port-register skew (38.4 ps at SS, 28.1 at TT, 22.7 at FF against 45.5), router
@@ -49,6 +52,10 @@ finished when this status was written, and the changed revision has no sign-off 
   the banks stay upright and the core stays 86.4 um tall. That is one attempt of the three that a miss
   needs; the other ways we know of change the memories that the requirements fix, and were not run.
 - Utilization stays below 48% for the same reason (43.07% placed, 45.72% final in R2).
+- Change order 1: the patch, its synthesis, the ECO script, the 300-cell check and its own sign-off
+  configuration are in (`make eco-change1`, `make signoff-change1`). Run E1 took the change onto F3's
+  routed database: 14 cells changed, setup +7.8 ps and hold +2.8 ps at sign-off, in partial sign-off runs
+  (runs/e1_change1_on_f3.rst). No whole sign-off of the changed revision has run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -74,7 +81,7 @@ finished when this status was written, and the changed revision has no sign-off 
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of R2 |
 | Router markers | none | none after detailed route and after the ECO stage | R2 |
 | Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL (data slew and the record not listed; clock slew and die area open) | R2 |
-| Whole sign-off, change order 1 | SIGNOFF PASS | not run (its ECO on R2's database was stopped by the out-of-memory handler inside R2) | R2 |
+| Whole sign-off, change order 1 | SIGNOFF PASS | not run to its end (its ECO, stopped for memory inside R2, then ran by hand: 14 cells changed, +6.6 ps setup and +2.1 ps hold in the flow's view) | R2 and its change order's ECO by hand |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
