@@ -40,7 +40,16 @@ That ECO finished at 11:19 (60 minutes, 278, 154, 155, 3, 1, 1 and 0 router viol
      - +66.8 ps setup, +18.8 ps hold
 
 The three new flops hang on the existing leaf ``clknet_leaf_46_clk_regs`` and enter the scan chain ahead of
-``u_bank_select/reserve``. The changed revision's sign-off run was started by hand afterwards.
+``u_bank_select/reserve``.
+
+The changed revision's sign-off run was then started by hand (``make signoff-both THREADS=12
+SIGNOFF_THREADS=8`` at 11:22, on the release checkout, whose ``signoff/pending`` had no rows for the changed
+revision's slew). By 12:00 it had passed lock, placement, size, grid, structure, design, parasitics, slack
+(36 of 36), frozen (7 of 7; the placement allows 2 changes and the clock tree 3), corners, LVS, constrained,
+exceptions, sdc, equivalence, crossings, routing, bench (16 of 16), coverage, macros, rtl and gate-level
+simulation, and had failed electrical (the base's data slew on ``net8597``, the same figures) and clocks (the
+base's clock-pin slew, 68.8 ps on 3 of 6,027 pins). DRC, power, IR drop, mutants, goals and the record had
+not finished when this record was written.
 
 Changes against run R1
 ----------------------
@@ -223,8 +232,9 @@ routed block. It is listed in ``signoff/pending``.
 What did not run
 ----------------
 
-- The change order's branch inside the run. Its ECO and 300-cell check ran by hand afterwards; its GDS,
-  sign-off run, scan shift simulation and views did not finish in this record. Release 1.0 was not made.
+- The change order's branch inside the run. Its ECO, 300-cell check, GDS and most of its sign-off run ran
+  by hand afterwards; the rest of that run, its scan shift simulation and its views did not finish in this
+  record. Release 1.0 was not made.
 - The leaf split for the clock-pin slew (a second buffer for half of the slow scheduler leaf's sinks, on
   the routed database) was started as a trial on R1's routed database before R2 reached detailed routing,
   and stopped unfinished to leave R2's router the memory.
