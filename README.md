@@ -117,7 +117,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | about 4 min |
 | `make hold-buffers` | hold buffers by the endpoints they serve, after the clock tree, global route and the ECO (`scripts/report_hold_buffers.tcl`) | about 3 min |
 | `make change1-rtl`, `make change1-synth` | change order 1: the patch of `eco/` applied to a copy of the RTL in `build/change1/rtl`, and its synthesis | about 3 min |
-| `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`), its GDS, and its views in `build/change1/views` | 76 min on 4 threads for the ECO (run E1) |
+| `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`), its GDS, and its views in `build/change1/views` | 60 min on 6 threads for the ECO on R2's database (76 min on 4 threads in run E1) |
 | `make signoff-change1` | `signoff run signoff/ogu_change1.toml`, the 300-cell check and the scan shift simulation of the changed revision | |
 | `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has; it fails when either fails | about 4 h for the base from a clean checkout on 12 threads with `SIGNOFF_THREADS=3` (run R2, 92 min of it the sign-off run); the changed revision has not yet run within it |
 
