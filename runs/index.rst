@@ -222,7 +222,7 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - :doc:`r1_release`
    * - R2 release run, ``make signoff`` in one start
      - 44a6329, flow of 02af629
-     - base: ECO, GDS, whole sign-off run (FAIL on data slew and the record), views, own checks; change order's ECO stopped for memory
+     - base: ECO, GDS, whole sign-off run (FAIL on data slew and the record), views, own checks; change order's ECO stopped for memory, then its branch by hand (SIGNOFF FAIL on the base's slew and its missing record)
      - +6.4 (sign-off, SS)
      - 0
      - +2.1 (sign-off, FF)

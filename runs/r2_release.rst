@@ -42,14 +42,24 @@ That ECO finished at 11:19 (60 minutes, 278, 154, 155, 3, 1, 1 and 0 router viol
 The three new flops hang on the existing leaf ``clknet_leaf_46_clk_regs`` and enter the scan chain ahead of
 ``u_bank_select/reserve``.
 
-The changed revision's sign-off run was then started by hand (``make signoff-both THREADS=12
-SIGNOFF_THREADS=8`` at 11:22, on the release checkout, whose ``signoff/pending`` had no rows for the changed
-revision's slew). By 12:00 it had passed lock, placement, size, grid, structure, design, parasitics, slack
-(36 of 36), frozen (7 of 7; the placement allows 2 changes and the clock tree 3), corners, LVS, constrained,
-exceptions, sdc, equivalence, crossings, routing, bench (16 of 16), coverage, macros, rtl and gate-level
-simulation, and had failed electrical (the base's data slew on ``net8597``, the same figures) and clocks (the
-base's clock-pin slew, 68.8 ps on 3 of 6,027 pins). DRC, power, IR drop, mutants, goals and the record had
-not finished when this record was written.
+The changed revision's branch was then run by hand (``make signoff-both THREADS=12 SIGNOFF_THREADS=8``,
+11:22 to 12:08, on the release checkout, whose ``signoff/pending`` had no rows for the changed revision's
+slew)::
+
+    FAIL  electrical   7 of 13 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 168 s
+    PASS  frozen       7 of 7 items passed, 170 s
+    FAIL  clocks       14 of 16 items passed, 726 s
+            fail slew/func/TT: 68.806 ps (at most 60), u_sched.gen_queue[19].entry[25]$_DFF_P_/CLK; 3 of 6027 pins over
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL ogu_change1 (not signed off): 26 passed; failed: clocks, electrical, record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Setup +6.6 ps at SS and hold +2.1 ps at FF, port skew 38.3 ps, power 52.9 mW, IR drop 1.96%, DRC and LVS,
+equivalence to the patched RTL, the bench (16 runs), coverage and mutants (29 of 30, 20 of 20) passed. The
+electrical and clocks failures are the base's (``net8597`` and the scheduler leaf). The record failed since
+``runs/signoff.csv`` has no row for the changed revision (``--record`` on a whole run of it was not run).
+The 300-cell check passed again in the branch (14 cells), the scan shift simulation shifted all 16 chains
+(527 cycles, three flops more than the base's 524), and the changed revision's hand-off views were written.
 
 Changes against run R1
 ----------------------
@@ -232,9 +242,9 @@ routed block. It is listed in ``signoff/pending``.
 What did not run
 ----------------
 
-- The change order's branch inside the run. Its ECO, 300-cell check, GDS and most of its sign-off run ran
-  by hand afterwards; the rest of that run, its scan shift simulation and its views did not finish in this
-  record. Release 1.0 was not made.
+- The change order's branch inside the run. It ran by hand afterwards, so release 1.0, which needs both
+  revisions from one start, was not made.
+- ``signoff run signoff/ogu_change1.toml --record``, which the changed revision's record needs.
 - The leaf split for the clock-pin slew (a second buffer for half of the slow scheduler leaf's sinks, on
   the routed database) was started as a trial on R1's routed database before R2 reached detailed routing,
   and stopped unfinished to leave R2's router the memory.

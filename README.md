@@ -35,11 +35,13 @@ out-of-memory handler stopped its detailed route. `make signoff` now runs the tw
 other. Run again by hand on R2's final database after the run (6 threads, 60 minutes), the change order's
 ECO added 12 cells and removed 2 (14 of the 300 allowed, `scripts/check_eco_cells.tcl`), rerouted 18 nets
 with no router marker left, and read +6.6 ps of setup at SS and +2.1 ps of hold at FF in the flow's view.
-Its sign-off run (`make signoff-both THREADS=12 SIGNOFF_THREADS=8`, by hand) had, when this status was
-written, passed slack (36 of 36 items), frozen, LVS, routing, equivalence to the patched RTL, the bench on RTL
-and netlist, coverage, gate-level simulation, crossings and the constraint checks, and failed the same data
-slew and clock-pin slew items as the base. Its DRC, power, IR drop, mutants and goals had not finished, so
-the changed revision has no verdict.
+Its sign-off run (`make signoff-both THREADS=12 SIGNOFF_THREADS=8`, by hand on the release checkout)
+ended in **SIGNOFF FAIL**: slack (+6.6 ps setup at SS, +2.1 ps hold at FF), frozen, DRC, LVS, IR drop, power,
+routing, equivalence to the patched RTL, the bench, coverage and mutants passed; the base's data slew and
+clock-pin slew failed (the release checkout had no rows for the changed revision, now added), and so did the
+record, since `runs/signoff.csv` has no row for the changed revision yet (`--record` on a whole run of it
+has not been run). The 300-cell check (14 cells) and the scan shift through 16 chains (527 cycles) passed,
+and its hand-off views were written.
 
 - Closed in R2: setup at SS, TT and FF in both modes (+6.4 ps at SS, which is below F3's +7.9), hold (+2.1
   ps at FF, below F3's +2.8), port-register skew (38.4 ps at SS, 28.1 at TT, 22.7 at FF against 45.5), router
@@ -84,7 +86,7 @@ the changed revision has no verdict.
 | DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off run of R2 |
 | Router markers | none | none after detailed route and after the ECO stage | R2 |
 | Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL (data slew and the record not listed; clock slew and die area open) | R2 |
-| Whole sign-off, change order 1 | SIGNOFF PASS | no verdict: its ECO, stopped for memory inside R2, ran by hand (14 cells changed); its sign-off run by hand passed slack, frozen, LVS, routing, equivalence and the bench, failed data and clock-pin slew as the base, and had not finished DRC, power, IR drop and mutants | R2 and its change order's branch by hand |
+| Whole sign-off, change order 1 | SIGNOFF PASS | SIGNOFF FAIL by hand after R2 (data and clock-pin slew as the base, the record without a row; 26 checks passed, setup +6.6 ps, hold +2.1 ps, 14 cells changed) | R2's database, change order branch by hand |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
