@@ -20,10 +20,18 @@ route: grt
 	$(call stage,route,$(STAMPS)/grt $(SETTINGS) flow/drt.tcl,\
 	  $(OPENROAD_BATCH) flow/drt.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; })
 
-# Timing ECO on the routed database, and the final views
+# Timing ECO on the routed database, and the final views. The stage stops with status 3 when the router finds
+# a pin without an access point, and starts again from the routed database with that cell's nets rerouted
+# (flow/eco.tcl); a fourth start is not made.
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(SETTINGS) flow/eco.tcl,\
-	  $(OPENROAD_BATCH) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_eco.log; exit 1; })
+	  rm -f $(FLOW_BUILD)/reports/8_eco_blind.txt; \
+	  for start in 1 2 3; do \
+	    status=0; $(OPENROAD_BATCH) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || status=$$?; \
+	    cp $(FLOW_BUILD)/logs/8_eco.log $(FLOW_BUILD)/logs/8_eco_start$$start.log; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  [ $$status -eq 0 ] || { tail -20 $(FLOW_BUILD)/logs/8_eco.log; exit 1; })
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written for the results folder

@@ -5,6 +5,14 @@ shift_enable_setup_free
 
 set block [ord::get_db_block]
 set start [clock seconds]
+# Pins without an access point in an earlier start of this stage, one to a line (see the ECO route below)
+set blind_file $reports/8_eco_blind.txt
+set blind_pins {}
+if {[file exists $blind_file]} {
+  set channel [open $blind_file]
+  set blind_pins [split [string trim [read $channel]] \n]
+  close $channel
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # EXTRACTED TIMING OF THE ROUTED DATABASE
@@ -21,9 +29,9 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 100000 
 # CLOCK PIN SLEW ON EXTRACTED WIRES
 # Sign-off holds every clock pin to 60 ps at typical, and the clock-tree stage judges slew on placement
 # estimates, which cannot see how the router lays a leaf net (runs F5 and R1: one scheduler leaf at 66 to 72
-# ps at slow against 27 ps estimated). The leaf nets over 55 ps at slow are listed here. Routing them again
-# at double width and spacing, tried in run R1, left about 40% of the ECO route's violations on that one
-# net and the route did not converge, so they are not changed here.
+# ps at slow against 27 ps estimated). The leaf nets over 55 ps at slow are listed here and split below.
+# Routing them again at double width and spacing, tried in run R1, left about 40% of the ECO route's
+# violations on that one net and the route did not converge.
 proc clock_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -74,13 +82,104 @@ foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\
 }
 puts "ECO: $markers router markers on [dict size $marked] nets"
 
+# DATA SLEW ON EXTRACTED WIRES
+# Placement and global-route estimates undercount the routed load of a dense net with many loads: in run R2,
+# net8597 (a BUFx10 of placement repair with 100 loads in a box of 18 x 8 um) was estimated at 159 ps at
+# placement and reached 323.7 ps at SS and 334.9 ps at FF in sign-off against the library's 320 ps. This
+# stage's view of the same net on the routed database of run R3 read 308.5 ps: sign-off reads about 9% more
+# (its derate on nets and the fast corner's input slews). Nets with at least 8 loads whose worst load is
+# over 85% of the limit in this view are therefore split below.
+set data_slew_limit 320.0
+set data_slew_split [expr {0.85 * $data_slew_limit}]
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set slow_data_nets {}
+set data_slew_before 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 9} continue
+  set slew [worst_load_slew $net]
+  set data_slew_before [expr {max($data_slew_before, $slew)}]
+  if {$slew <= $data_slew_split} continue
+  dict set slow_data_nets [$net getName] $net
+  puts [format "ECO: data net %s at %.1f ps, %d pins" [$net getName] $slew [llength [$net getITerms]]]
+}
+puts [format "ECO: worst load slew on nets of 8 loads or more %.1f ps; nets over %.0f ps: %d" $data_slew_before \
+  $data_slew_split [dict size $slow_data_nets]]
+
+# NET SPLIT
+# A slow net's driver, a buffer, inverter or clock gate, is copied, and the copy takes the loads on one side
+# of the median across the longer side of the net's box; each driver moves to the middle of its loads. The
+# copy reads the same inputs, so the function stays and the earlier stage sees one more load. For a clock
+# leaf this keeps both halves at one tree level, where a buffer in series would delay half of the sinks.
+proc split_net {net} {
+  global block
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} { error "net [$net getName] has no cell driver or reaches a port" }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV|CKINV|CLKBUF|ICG)} [$master getName]]} {
+    error "net [$net getName]: driver [$inst getName] ([$master getName]) is not a buffer, inverter or clock gate"
+  }
+  set box [$net getTermBBox]
+  set along [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "no location for a load of [$net getName]" }
+    lappend placed [list $iterm $x $y]
+  }
+  set placed [lsort -integer -index $along $placed]
+  set half [expr {[llength $placed] / 2}]
+  set name [$inst getName]_split
+  set copy [odb::dbInst_create $block $master $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType [$net getSigType]
+  foreach iterm [$inst getITerms] {
+    set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $copy_iterm connect $copy_net
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $copy_iterm connect [$iterm getNet]
+    }
+  }
+  foreach entry [lrange $placed $half end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {cell group} [list $inst [lrange $placed 0 [expr {$half - 1}]] $copy [lrange $placed $half end]] {
+    set sx 0
+    set sy 0
+    foreach entry $group { incr sx [lindex $entry 1]; incr sy [lindex $entry 2] }
+    set n [llength $group]
+    $cell setOrient [$inst getOrient]
+    $cell setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "ECO: split %s: %s keeps %d loads, %s takes %d" [$net getName] [$inst getName] $half $name \
+    [expr {[llength $placed] - $half}]]
+}
+
 # TIMING ECO
 # The last misses are repaired on the routed database. Only cells that repair adds, resizes or moves get
 # new wires: their nets lose their routing and the router connects them again, with the nets that carry
 # router markers.
 set changed_nets 0
 set violations 0
-if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
+set split_count 0
+if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0 || [dict size $slow_data_nets] > 0 ||
+    [dict size $slow_clock_nets] > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -97,12 +196,19 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   }
   if {$hold_before < 0} { repair_timing -hold -hold_margin 3 -allow_setup_violations }
 
-  # Only new and resized cells may move: every cell that kept its master is locked while they are legalized,
-  # so that the router has as few nets to connect again as the repair allows
+  # Slow nets are split after the repair, which thus judges every path on extracted wires; a split net has
+  # none until the final extraction
+  dict for {name net} [dict merge $slow_data_nets $slow_clock_nets] {
+    split_net $net
+    incr split_count
+  }
+
+  # Only new, resized and split cells may move: every cell that kept its master and place is locked while
+  # they are legalized, so that the router has as few nets to connect again as the repair allows
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -144,6 +250,17 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
       dict set touched [$net getName] $net
     }
   }
+  # Pins that stopped the router in an earlier start of this stage (below): their cells' nets are rerouted
+  foreach pin $blind_pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+    puts "ECO: the nets of [$inst getName] are rerouted too, after DRT-1231 on $pin in an earlier start"
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -152,27 +269,25 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0} {
   global_route -end_incremental
 
   # The router can stop at once on a pin without an access point (DRT-1231), on u_stage.input_data[71]/SE in
-  # run F5. The nets of that pin's cell then lose their wires too, and the router starts again.
-  for {set attempt 0} {1} {incr attempt} {
-    set listing $reports/8_eco_route_$attempt.log
-    if {![catch {tee -file $listing [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1]} message]} break
+  # runs F5 and R3. A second detailed_route in the same session then routes every net again (R3: 21,269
+  # violations in its first iteration, as many as the first full route), since the failed call has taken the
+  # wires out of the database. The stage therefore stops with status 3 and lists the pin; the make recipe
+  # starts it again from the routed database, and the nets of each listed pin's cell lose their wires with
+  # the others above.
+  set listing $reports/8_eco_route.log
+  if {[catch {tee -file $listing [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1]} message]} {
     set channel [open $listing]
     set blind [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {$attempt >= 3 || ![llength $blind]} { error "ECO route failed: $message" }
-    global_route -start_incremental
+    if {![llength $blind]} { error "ECO route failed: $message" }
+    set channel [open $blind_file a]
     foreach {line pin} $blind {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed_nets
-      }
-      puts "ECO: the nets of [$inst getName] are rerouted too, after DRT-1231 on $pin"
+      if {$pin in $blind_pins} { error "ECO route: $pin has no access point even with its cell's nets rerouted" }
+      puts $channel $pin
+      puts "ECO: DRT-1231 on $pin; the stage starts again with the nets of its cell rerouted"
     }
-    global_route -end_incremental
+    close $channel
+    exit 3
   }
   set fill_cells {}
   foreach vt {L R SL} {
@@ -206,6 +321,13 @@ note $report [format "Nets rerouted by the ECO: %d, router violations after it: 
 set slew_after 0.0
 foreach pin [all_registers -clock_pins] { set slew_after [expr {max($slew_after, [clock_pin_slew $pin])}] }
 note $report [format "Clock pin slew at slow: %.1f ps routed, %.1f ps final; %d leaf nets over %.0f ps" $slew_before $slew_after [dict size $slow_clock_nets] $slew_limit]
+set data_slew_after 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 9} continue
+  set data_slew_after [expr {max($data_slew_after, [worst_load_slew $net])}]
+}
+note $report [format "Load slew on nets of 8 loads or more: %.1f ps routed, %.1f ps final; %d nets over %.0f ps split, %d nets split in all" \
+  $data_slew_before $data_slew_after [dict size $slow_data_nets] $data_slew_split $split_count]
 note $report [format "Final: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 note $report [format "Final: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 set cells 0

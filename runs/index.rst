@@ -230,6 +230,37 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router markers; DRC and LVS pass
      - 44,147 cells
      - :doc:`r2_release`
+   * - T2 placement repair under a fanout bound of 50
+     - 44a6329, flow of 4bd8b17
+     - global route (R3's global placement)
+     - +5.4
+     - 0
+     - +12.8
+     - 0
+     -
+     - 44,311 cells
+     - :doc:`t2_fanout_bound`
+   * - R3 release run, ``make signoff`` in one start (stopped)
+     - 44a6329, flow of 4bd8b17
+     - detailed route (0 markers); stopped in the ECO stage's second full route after DRT-1231
+     - -11.4 routed
+     -
+     - +2.4 routed
+     - 0
+     - 0 after detailed route
+     - 44,139 cells
+     - :doc:`r3_release`
+   * - T3 ECO stage with net splits and a restart on DRT-1231, on R3's routed database
+     - 44a6329, flow of this record's commit
+     - ECO stage's detailed route, unfinished at this record
+     - -11.4 routed
+     -
+     - +2.4 routed
+     -
+     - 682 after the second iteration
+     - 4 nets split
+
+     - :doc:`t3_eco_split`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18

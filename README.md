@@ -17,31 +17,34 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. Release 1.0 has not been made.
 
-The release run R2 (`make signoff THREADS=12 SIGNOFF_THREADS=3` from a clean clone of 02af629, in one
-start, runs/r2_release.rst) built the base revision through its ECO stage, GDS, whole sign-off run,
-hand-off views and own checks. Its sign-off ended in **SIGNOFF FAIL**. Setup, hold, port-register skew,
-DRC, LVS, IR drop, power, equivalence, the bench on RTL and netlist, coverage and mutants passed. What
-failed:
+The last whole sign-off run of the base revision is release run R2's (`make signoff THREADS=12
+SIGNOFF_THREADS=3` from a clean clone of 02af629, in one start, runs/r2_release.rst): **SIGNOFF FAIL**, on
+data slew and a stale record, with clock-pin slew and the die-area goal open and listed. Setup, hold,
+port-register skew, DRC, LVS, IR drop, power, equivalence, the bench on RTL and netlist, coverage and mutants
+passed. The cell area record was renewed from R2's database afterwards, and the data slew is listed in
+`signoff/pending` with R2's figures.
 
-- data slew (electrical), not listed: 10 loads of one 100-load net at up to 323.7 ps at SS and 334.9 ps at
-  FF against 320 ps. It is now in `signoff/pending`.
-- the record, not listed: `runs/signoff.csv` still held F3's cell area (5,991.8 against R2's 5,804.9 um2).
-  The cell area figure has been renewed from R2's database with `signoff run --only placement,size --record`.
-- open and listed: clock-pin slew at TT (68.8 ps against 60 ps on 3 pins of one scheduler leaf) and the
-  die-area goal (32,920 um2 against 27,900).
+Release run R3 (`make signoff THREADS=12 SIGNOFF_THREADS=8` from a clean clone of 4bd8b17, one start,
+runs/r3_release.rst) gave R2's figures through global route, routed with no marker in 124 minutes (R2: 63),
+and read -11.4 ps of setup and +2.4 ps of hold on the routed database. Its ECO stage's router stopped on a
+pin without an access point (DRT-1231), and the stage's retry then routed every net again; R3 was stopped
+there, since neither revision's sign-off could have finished within the session. It made no sign-off run.
 
-The change order's branch did not finish inside R2. It ran beside the base's sign-off run, and the kernel's
-out-of-memory handler stopped its detailed route. `make signoff` now runs the two branches one after the
-other. Run again by hand on R2's final database after the run (6 threads, 60 minutes), the change order's
-ECO added 12 cells and removed 2 (14 of the 300 allowed, `scripts/check_eco_cells.tcl`), rerouted 18 nets
-with no router marker left, and read +6.6 ps of setup at SS and +2.1 ps of hold at FF in the flow's view.
-Its sign-off run (`make signoff-both THREADS=12 SIGNOFF_THREADS=8`, by hand on the release checkout)
-ended in **SIGNOFF FAIL**: slack (+6.6 ps setup at SS, +2.1 ps hold at FF), frozen, DRC, LVS, IR drop, power,
-routing, equivalence to the patched RTL, the bench, coverage and mutants passed; the base's data slew and
-clock-pin slew failed (the release checkout had no rows for the changed revision, now added), and so did the
-record, since `runs/signoff.csv` has no row for the changed revision yet (`--record` on a whole run of it
-has not been run). The 300-cell check (14 cells) and the scan shift through 16 chains (527 cycles) passed,
-and its hand-off views were written.
+Two changes to the ECO stage followed (trial T3, runs/t3_eco_split.rst), which no release run has used yet:
+
+- slow nets are split on the extracted wires of the routed database: a data net with 8 loads or more whose
+  worst load reads over 85% of the library's 320 ps, and a clock leaf with a pin over 55 ps at SS, get a copy
+  of their driver that takes half of the loads. Placement and global-route estimates cannot find them: R2's
+  failing net read 159 ps there, below nets that routed within the limit, and a fanout bound on placement
+  repair made slower nets (trial T2, runs/t2_fanout_bound.rst).
+- on DRT-1231 the stage stops with status 3, and its make recipe starts it again from the routed database with
+  the pin's cell's nets rerouted, so that the router no longer routes every net again.
+
+The change order's branch has still not run inside a `make signoff` run. In R2 its ECO was killed for memory;
+run by hand on R2's final database afterwards it changed 14 of the 300 cells allowed, left no router marker
+and read +6.6 ps of setup at SS and +2.1 ps of hold at FF; its whole sign-off run, by hand, ended in
+**SIGNOFF FAIL** on the base's data and clock-pin slew (the release checkout had no rows for the changed
+revision, now added) and on the record, since `runs/signoff.csv` has no row for the changed revision.
 
 - Closed in R2: setup at SS, TT and FF in both modes (+6.4 ps at SS, which is below F3's +7.9), hold (+2.1
   ps at FF, below F3's +2.8), port-register skew (38.4 ps at SS, 28.1 at TT, 22.7 at FF against 45.5), router
@@ -113,15 +116,15 @@ Icarus Verilog, KLayout and Python 3.
 | `make picture` | the layout picture of the placed database | under 1 min |
 | `make cases` | the reference model's self-check, then `tests/cases` from the model | seconds |
 | `make cts`, `make grt` | clock trees with repair, then global route with repair (`flow/backend.mk`) | 8 and 23 min on 12 threads (run R2) |
-| `make route` | detailed route and fill | 63 min on 12 threads, about 24 GB (run R2) |
-| `make eco` | timing and router-marker ECO on the routed database (it also lists clock leaves over 55 ps at slow), final database, netlist and SPEF | 38 min on 12 threads (run R2, 5 VT swaps and 604 nets rerouted) |
+| `make route` | detailed route and fill | 63 min on 12 threads in run R2 and 124 min in R3, about 25 GB |
+| `make eco` | timing, slew and router-marker ECO on the routed database (VT swaps and sizing for setup, hold buffers, a split of each data net over 85% of the slew limit and of each clock leaf with a pin over 55 ps at SS), final database, netlist and SPEF; on DRT-1231 it starts again from the routed database | 38 min on 12 threads (run R2, before the splits); see runs/t3_eco_split.rst |
 | `make gds`, `make handoff` | GDS by KLayout, then abstract LEF, Liberty and SPEF for SS, TT and FF (each corner in its own session, from the constraints without driving cells), netlist and SDC by mode in `build/flow/views` | a few minutes |
 | `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | about 4 min |
 | `make hold-buffers` | hold buffers by the endpoints they serve, after the clock tree, global route and the ECO (`scripts/report_hold_buffers.tcl`) | about 3 min |
 | `make change1-rtl`, `make change1-synth` | change order 1: the patch of `eco/` applied to a copy of the RTL in `build/change1/rtl`, and its synthesis | about 3 min |
 | `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`), its GDS, and its views in `build/change1/views` | 60 min on 6 threads for the ECO on R2's database (76 min on 4 threads in run E1) |
 | `make signoff-change1` | `signoff run signoff/ogu_change1.toml`, the 300-cell check and the scan shift simulation of the changed revision | |
-| `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has; it fails when either fails | about 4 h for the base from a clean checkout on 12 threads with `SIGNOFF_THREADS=3` (run R2, 92 min of it the sign-off run); the changed revision has not yet run within it |
+| `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has; it fails when either fails | about 4 h for the base from a clean checkout on 12 threads with `SIGNOFF_THREADS=3` (run R2, 92 min of it the sign-off run); R3 needed 3 h 10 min to reach the ECO stage on a slower machine; the changed revision has not yet run within it |
 
 `.ci/run` runs `make test` beside `make ci-flow`, `make check-floorplan`, `make reset-fanout` and
 `make early`. Stages rerun when the content of their inputs changes. `THREADS` sets the thread count of every
