@@ -251,7 +251,7 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 44,139 cells
      - :doc:`r3_release`
    * - T3 ECO stage with net splits and a restart on DRT-1231, on R3's routed database
-     - 44a6329, flow of this record's commit
+     - 44a6329, flow of 95b90b8
      - ECO stage's detailed route, unfinished at this record
      - -11.4 routed
      -
@@ -259,7 +259,6 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - 682 after the second iteration
      - 4 nets split
-
      - :doc:`t3_eco_split`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes

@@ -35,7 +35,7 @@ wires with the others before the first detailed route.
 What was run
 ------------
 
-The ECO stage of this commit on R3's routed database (``8_route.odb`` and ``8_route.spef``), on 14
+The ECO stage of 95b90b8 on R3's routed database (``8_route.odb`` and ``8_route.spef``), on 14
 threads, started by the same loop as the ``eco`` recipe.
 
 - Start 1 (9 minutes): routed -11.4 ps at SS and +2.4 ps at FF, 4 VT swaps; three data nets listed and
