@@ -29,7 +29,8 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 100000 
 # CLOCK PIN SLEW ON EXTRACTED WIRES
 # Sign-off holds every clock pin to 60 ps at typical, and the clock-tree stage judges slew on placement
 # estimates, which cannot see how the router lays a leaf net (runs F5 and R1: one scheduler leaf at 66 to 72
-# ps at slow against 27 ps estimated). The leaf nets over 55 ps at slow are listed here and split below.
+# ps at slow against 27 ps estimated). The leaf nets over 55 ps at slow are listed here, and split below
+# with ECO_SPLIT = 1.
 # Routing them again at double width and spacing, tried in run R1, left about 40% of the ECO route's
 # violations on that one net and the route did not converge.
 proc clock_pin_slew {pin} {
@@ -88,7 +89,7 @@ puts "ECO: $markers router markers on [dict size $marked] nets"
 # placement and reached 323.7 ps at SS and 334.9 ps at FF in sign-off against the library's 320 ps. This
 # stage's view of the same net on the routed database of run R3 read 308.5 ps: sign-off reads about 9% more
 # (its derate on nets and the fast corner's input slews). Nets with at least 8 loads whose worst load is
-# over 85% of the limit in this view are therefore split below.
+# over 85% of the limit in this view are therefore listed, and split below with ECO_SPLIT = 1.
 set data_slew_limit 320.0
 set data_slew_split [expr {0.85 * $data_slew_limit}]
 proc worst_load_slew {net} {
@@ -114,6 +115,15 @@ puts [format "ECO: worst load slew on nets of 8 loads or more %.1f ps; nets over
   $data_slew_split [dict size $slow_data_nets]]
 
 # NET SPLIT
+# Only with ECO_SPLIT = 1 in flow/config.mk: trial T3 (runs/t3_eco_split.rst) has not yet shown the split's
+# route converged and the slews met at sign-off. Without it the nets above are only listed.
+set split_enabled [expr {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT) eq "1"}]
+set split_nets {}
+if {$split_enabled} {
+  set split_nets [dict merge $slow_data_nets $slow_clock_nets]
+} else {
+  puts "ECO: ECO_SPLIT is not 1, so no net is split"
+}
 # A slow net's driver, a buffer, inverter or clock gate, is copied, and the copy takes the loads on one side
 # of the median across the longer side of the net's box; each driver moves to the middle of its loads. The
 # copy reads the same inputs, so the function stays and the earlier stage sees one more load. For a clock
@@ -178,8 +188,7 @@ proc split_net {net} {
 set changed_nets 0
 set violations 0
 set split_count 0
-if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0 || [dict size $slow_data_nets] > 0 ||
-    [dict size $slow_clock_nets] > 0} {
+if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0 || [dict size $split_nets] > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -198,7 +207,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $marked] > 0 || [dict si
 
   # Slow nets are split after the repair, which thus judges every path on extracted wires; a split net has
   # none until the final extraction
-  dict for {name net} [dict merge $slow_data_nets $slow_clock_nets] {
+  dict for {name net} $split_nets {
     split_net $net
     incr split_count
   }
@@ -326,7 +335,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 9} continue
   set data_slew_after [expr {max($data_slew_after, [worst_load_slew $net])}]
 }
-note $report [format "Load slew on nets of 8 loads or more: %.1f ps routed, %.1f ps final; %d nets over %.0f ps split, %d nets split in all" \
+note $report [format "Load slew on nets of 8 loads or more: %.1f ps routed, %.1f ps final; %d nets over %.0f ps, %d nets split in all" \
   $data_slew_before $data_slew_after [dict size $slow_data_nets] $data_slew_split $split_count]
 note $report [format "Final: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 note $report [format "Final: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]

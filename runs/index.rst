@@ -257,7 +257,7 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - +2.4 routed
      -
-     - 682 after the second iteration
+     - 544 after three iterations
      - 4 nets split
      - :doc:`t3_eco_split`
 

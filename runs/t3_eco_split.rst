@@ -50,5 +50,22 @@ threads, started by the same loop as the ``eco`` recipe.
 Result
 ------
 
-The stage's detailed route was still in its third iteration (654 violations) when this record was written;
-its result follows below once the stage ends.
+Unfinished. After three iterations the ECO route stood at 6,132, 682 and 544 violations (R2's ECO route,
+with no split: 2,731, 442, 357, 2 and 0), and the fourth iteration was running when the session had to
+end, about 85 minutes into start 2. The split nets' final slews, the setup and hold after the split, the
+router's end state and a sign-off run of the database are therefore not known.
+
+What the trial shows so far:
+
+- The restart works: start 2 routed incrementally past the pin that stopped start 1, where R3's in-session
+  retry had routed every net again. This part is in the flow.
+- The split's ECO route has more to clear than R2's (1,378 nets rerouted against 604, among them the four
+  split nets of 70 to 100 loads and their neighbours), and it had not converged when stopped.
+
+So the split is in ``flow/eco.tcl`` but off (``ECO_SPLIT = 0`` in ``flow/config.mk``); the stage lists
+the nets that it would split either way. Before it goes into a release run it needs: the route converged
+with no marker, and ``signoff run --only clocks,electrical,slack`` on the database showing the slews met
+and setup and hold kept, in a run of its own.
+
+Not run: the split's effect on hold at the scheduler leaf's flops, which the repair before it did not see
+(the split nets have no parasitics until the final extraction).

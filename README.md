@@ -32,9 +32,13 @@ there, since neither revision's sign-off could have finished within the session.
 
 Two changes to the ECO stage followed (trial T3, runs/t3_eco_split.rst), which no release run has used yet:
 
-- slow nets are split on the extracted wires of the routed database: a data net with 8 loads or more whose
-  worst load reads over 85% of the library's 320 ps, and a clock leaf with a pin over 55 ps at SS, get a copy
-  of their driver that takes half of the loads. Placement and global-route estimates cannot find them: R2's
+- slow nets can be split on the extracted wires of the routed database: a data net with 8 loads or more
+  whose worst load reads over 85% of the library's 320 ps, and a clock leaf with a pin over 55 ps at SS, get
+  a copy of their driver that takes half of the loads. This is off (`ECO_SPLIT = 0` in `flow/config.mk`)
+  until trial T3 shows its route converged and the slews met at sign-off: T3's ECO route had come down to
+  544 violations after three iterations (6,132, 682, 544) when this session ended, and its database was not
+  signed off.
+  The stage lists the nets either way. Placement and global-route estimates cannot find them: R2's
   failing net read 159 ps there, below nets that routed within the limit, and a fanout bound on placement
   repair made slower nets (trial T2, runs/t2_fanout_bound.rst).
 - on DRT-1231 the stage stops with status 3, and its make recipe starts it again from the routed database with
@@ -117,7 +121,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make cases` | the reference model's self-check, then `tests/cases` from the model | seconds |
 | `make cts`, `make grt` | clock trees with repair, then global route with repair (`flow/backend.mk`) | 8 and 23 min on 12 threads (run R2) |
 | `make route` | detailed route and fill | 63 min on 12 threads in run R2 and 124 min in R3, about 25 GB |
-| `make eco` | timing, slew and router-marker ECO on the routed database (VT swaps and sizing for setup, hold buffers, a split of each data net over 85% of the slew limit and of each clock leaf with a pin over 55 ps at SS), final database, netlist and SPEF; on DRT-1231 it starts again from the routed database | 38 min on 12 threads (run R2, before the splits); see runs/t3_eco_split.rst |
+| `make eco` | timing and router-marker ECO on the routed database (VT swaps and sizing for setup, hold buffers; with `ECO_SPLIT = 1`, a split of each data net over 85% of the slew limit and of each clock leaf with a pin over 55 ps at SS), final database, netlist and SPEF; on DRT-1231 it starts again from the routed database | 38 min on 12 threads (run R2, before the splits); see runs/t3_eco_split.rst |
 | `make gds`, `make handoff` | GDS by KLayout, then abstract LEF, Liberty and SPEF for SS, TT and FF (each corner in its own session, from the constraints without driving cells), netlist and SDC by mode in `build/flow/views` | a few minutes |
 | `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | about 4 min |
 | `make hold-buffers` | hold buffers by the endpoints they serve, after the clock tree, global route and the ECO (`scripts/report_hold_buffers.tcl`) | about 3 min |
