@@ -3,7 +3,7 @@ R3: release run, stopped in the ECO stage
 
 ``make signoff THREADS=12 SIGNOFF_THREADS=8`` from a clean clone of 4bd8b17 with an empty build folder,
 started at 12:40 (UTC) in one start. It was stopped at 16:41, in the ECO stage, since at the rate it then
-ran neither revision's sign-off run could finish within the session.
+ran neither revision's sign-off run could finish in the time left.
 
 What it gave
 ------------

@@ -51,8 +51,8 @@ Result
 ------
 
 Unfinished. After three iterations the ECO route stood at 6,132, 682 and 544 violations (R2's ECO route,
-with no split: 2,731, 442, 357, 2 and 0), and the fourth iteration was running when the session had to
-end, about 85 minutes into start 2. The split nets' final slews, the setup and hold after the split, the
+with no split: 2,731, 442, 357, 2 and 0), and the fourth iteration was running when the trial was
+stopped, about 85 minutes into start 2. The split nets' final slews, the setup and hold after the split, the
 router's end state and a sign-off run of the database are therefore not known.
 
 What the trial shows so far:

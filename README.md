@@ -28,7 +28,7 @@ Release run R3 (`make signoff THREADS=12 SIGNOFF_THREADS=8` from a clean clone o
 runs/r3_release.rst) gave R2's figures through global route, routed with no marker in 124 minutes (R2: 63),
 and read -11.4 ps of setup and +2.4 ps of hold on the routed database. Its ECO stage's router stopped on a
 pin without an access point (DRT-1231), and the stage's retry then routed every net again; R3 was stopped
-there, since neither revision's sign-off could have finished within the session. It made no sign-off run.
+there, since neither revision's sign-off could have finished in the time left. It made no sign-off run.
 
 Two changes to the ECO stage followed (trial T3, runs/t3_eco_split.rst), which no release run has used yet:
 
@@ -36,7 +36,7 @@ Two changes to the ECO stage followed (trial T3, runs/t3_eco_split.rst), which n
   whose worst load reads over 85% of the library's 320 ps, and a clock leaf with a pin over 55 ps at SS, get
   a copy of their driver that takes half of the loads. This is off (`ECO_SPLIT = 0` in `flow/config.mk`)
   until trial T3 shows its route converged and the slews met at sign-off: T3's ECO route had come down to
-  544 violations after three iterations (6,132, 682, 544) when this session ended, and its database was not
+  544 violations after three iterations (6,132, 682, 544) when the trial was stopped, and its database was not
   signed off.
   The stage lists the nets either way. Placement and global-route estimates cannot find them: R2's
   failing net read 159 ps there, below nets that routed within the limit, and a fanout bound on placement
