@@ -105,10 +105,9 @@ checks:
 
 # SIGN-OFF
 # Both revisions, one after the other: the base, then change order 1 as an ECO on the base's final database.
-# They cannot run side by side, since a sign-off run holds about 18.5 GB and the change's detailed route about
-# 24 GB (run R2, whose change order branch the kernel's out-of-memory handler stopped). Each branch runs its
-# sign-off, hand-off views and own checks whatever the others give, and the target fails after both branches
-# when any of them failed.
+# They cannot run side by side, since a sign-off run reached 40 GB of this machine's 47 (run R4). Each branch
+# runs its sign-off, hand-off views and own checks whatever the others give, and the target fails after both
+# branches when any of them failed.
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff-base signoff-both
 signoff:

@@ -1,3 +1,8 @@
+# CHANGE ORDER 1 ON THE BASE'S FINAL DATABASE
+# Adds the patched module's new cells, connects and places them, sweeps the gates left without a load, takes
+# the wires off every net that gained or lost a pin, puts the fill back and writes the patched design as DEF
+# with the list of nets to route. flow/eco_change1_route.tcl routes those nets, scripts/splice_def_nets.py
+# puts their wiring into the patched DEF, and flow/eco_change1_final.tcl writes the revision's results.
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage $results/final.odb
@@ -11,8 +16,6 @@ set change_build $::env(CHANGE1_BUILD)
 set change_results $change_build/results
 set change_reports $change_build/reports
 file mkdir $change_results $change_reports
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-routing_layer_adjustments
 
 # BASE TIMING
 read_spef -corner slow $results/final.spef
@@ -83,7 +86,6 @@ set fence_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
 set fence_y [expr {([$fence yMin] + [$fence yMax]) / 2}]
 
 remove_fillers
-global_route -start_incremental
 
 # NEW CELLS
 # Gates and nets are renamed, since the synthesized names repeat those of the base. Registers keep the names
@@ -269,8 +271,8 @@ foreach pin [get_pins ${prefix}change1*/Y] { set worst [expr {min($worst, [get_p
 puts [format "ECO1: placement estimate, setup WNS %.1f ps at slow, worst through the new gates %.1f ps" \
   [sta::worst_slack -max -corner slow] $worst]
 
-# ROUTING
-# Every net that gained or lost a pin loses its wires, and the router connects it again
+# NETS TO ROUTE
+# Every net that gained or lost a pin loses its wires, and flow/eco_change1_route.tcl connects it again
 set touched {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -290,10 +292,10 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO1: [dict size $touched] nets rerouted: [join [dict keys $touched] {, }]"
-global_route -end_incremental
-detailed_route -output_drc $change_reports/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
 
+# FILL
+# Fill goes back before the route: its cells have supply pins only, so the router treats them as it treats
+# the placed cells beside them
 set fill_cells {}
 foreach vt {L R SL} {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$vt }
@@ -302,40 +304,18 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# RESULTS
-# Written before extraction, which drops the router's patches
-write_db $change_results/final.odb
-write_def $change_results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $change_results/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $change_results/final.spef
-read_spef -corner slow $change_results/final.spef
-read_spef -corner fast $change_results/final.spef
-
-# REPORTS
-set report [open $change_reports/eco_change1.txt w]
-proc note {channel text} {
-  puts $text
-  puts $channel $text
-}
-note $report [format "Base: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_base $hold_base]
-note $report [format "Cells added %d, swept %d, loads moved %d, nets rerouted %d, router violations %d" \
-  [llength $added] [llength $swept] [llength $moved] [dict size $touched] $violations]
-note $report [format "ECO: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-note $report [format "ECO: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
-foreach inst $added {
-  set output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "QN"}]
-  set pin [get_pins [$inst getName]/$output]
-  note $report [format "  %-40s setup %7.1f ps, hold %7.1f ps" [$inst getName] [get_property $pin slack_max] \
-    [get_property $pin slack_min]]
-}
-note $report [format "Run time %d s" [expr {[clock seconds] - $start}]]
-close $report
-report_checks -path_delay max -scenes slow -through [get_pins ${prefix}change1*/Y] -group_path_count 5 -format full_clock_expanded > $change_reports/eco_setup.txt
-report_checks -path_delay min -scenes fast -through [get_pins ${prefix}change1*/Y] -group_path_count 5 -format full_clock_expanded > $change_reports/eco_hold.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $change_reports/final_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $change_reports/final_hold.txt
-
-if {$violations > 0} {
-  puts "ECO1 WARNING: $violations router markers after the ECO ($change_reports/eco_drc.rpt)"
-}
+# HAND-OVER TO THE ROUTE
+# The patched design goes on as DEF, with the nets to route and the figures that the final reports repeat
+write_def $change_build/eco_unrouted.def
+set channel [open $change_build/eco_nets.txt w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+set channel [open $change_build/eco_summary.tcl w]
+puts $channel [list set setup_base $setup_base]
+puts $channel [list set hold_base $hold_base]
+puts $channel [list set added_names [lmap inst $added {$inst getName}]]
+puts $channel [list set swept_count [llength $swept]]
+puts $channel [list set moved_count [llength $moved]]
+puts $channel [list set start $start]
+close $channel
+puts [format "ECO1: patched design written, %d s" [expr {[clock seconds] - $start}]]
