@@ -24,9 +24,16 @@ foreach {corner suffix} {slow SS fast FF} {
   }
 }
 
-proc load_stage {odb} {
+proc load_stage {path} {
   global project_root platform
-  read_db $odb
+  if {[file extension $path] eq ".def"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} { read_lef $platform/lef/$macro.lef }
+    read_def $path
+  } else {
+    read_db $path
+  }
 
   # DFFHQx4 has no scan twin, and the clock gates come from the RTL
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* SDFL*}]

@@ -1,7 +1,7 @@
 # CHANGE ORDER 1 ON THE BASE'S FINAL DATABASE
 # Adds the patched module's new cells, connects and places them, sweeps the gates left without a load, takes
 # the wires off every net that gained or lost a pin, puts the fill back and writes the patched design as DEF
-# with the list of nets to route. flow/eco_change1_route.tcl routes those nets, scripts/splice_def_nets.py
+# with the list of nets to route. flow/route_held.tcl routes those nets, scripts/splice_def_nets.py
 # puts their wiring into the patched DEF, and flow/eco_change1_final.tcl writes the revision's results.
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
@@ -272,7 +272,7 @@ puts [format "ECO1: placement estimate, setup WNS %.1f ps at slow, worst through
   [sta::worst_slack -max -corner slow] $worst]
 
 # NETS TO ROUTE
-# Every net that gained or lost a pin loses its wires, and flow/eco_change1_route.tcl connects it again
+# Every net that gained or lost a pin loses its wires, and flow/route_held.tcl connects it again
 set touched {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -309,6 +309,9 @@ global_connect
 write_def $change_build/eco_unrouted.def
 set channel [open $change_build/eco_nets.txt w]
 puts $channel [join [dict keys $touched] \n]
+close $channel
+set channel [open $change_build/eco_cells.txt w]
+puts $channel [join [lmap inst $added {$inst getName}] \n]
 close $channel
 set channel [open $change_build/eco_summary.tcl w]
 puts $channel [list set setup_base $setup_base]

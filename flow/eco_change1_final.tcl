@@ -8,19 +8,11 @@ set change_results $change_build/results
 set change_reports $change_build/reports
 file mkdir $change_results $change_reports
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} { read_lef $platform/lef/$macro.lef }
-read_def $change_build/eco_final.def
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* SDFL*}]
-read_sdc $project_root/constraints/ogu_flow.sdc
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+load_stage $change_build/eco_final.def
 shift_enable_setup_free
 
 source $change_build/eco_summary.tcl
-source $change_build/eco_route.tcl
+source $change_build/eco_routed_nets.tcl
 set channel [open $change_build/eco_nets.txt]
 set to_route [split [string trim [read $channel]] \n]
 close $channel
@@ -53,7 +45,7 @@ proc note {channel text} {
 note $report [format "Base: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_base $hold_base]
 note $report [format "Cells added %d, swept %d, loads moved %d, nets rerouted %d, router violations %d" \
   [llength $added] $swept_count $moved_count [llength $to_route] $violations]
-note $report [format "Nets held as special wiring in the route: %d" $held]
+note $report [format "Nets held as special wiring in the route: %d; nets rerouted since they crossed a placed cell: %d" $held $rerouted_count]
 note $report [format "ECO: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 note $report [format "ECO: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 foreach inst $added {
@@ -70,5 +62,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $change_reports/final_hold.txt
 
 if {$violations > 0} {
-  puts "ECO1 WARNING: $violations router markers after the ECO ($change_reports/eco_drc.rpt)"
+  puts "ECO1 WARNING: $violations router markers after the ECO ($change_build/eco_routed_nets_drc.rpt)"
 }

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Splices the wiring of named nets from one DEF into another.
 
-Usage: splice_def_nets.py TARGET.def SOURCE.def NETS.txt OUT.def
+Usage: splice_def_nets.py TARGET.def SOURCE.def NETS.txt OUT.def [REROUTED.txt]
 
 TARGET is the patched design, in which the nets named in NETS (one a line) have no wiring. SOURCE is the
-session in which those nets were routed. Each named net's entry in TARGET's NETS section is replaced by
-its entry in SOURCE, after a check that both connect the same pins. Every other line of TARGET is kept
-as it is. The script fails if a named net is missing from either file, if its pins differ, if TARGET
-already has wiring for it, or if SOURCE has none.
+session in which those nets were routed, with the nets named in REROUTED, whose wiring in TARGET is
+replaced too. Each named net's entry in TARGET's NETS section is replaced by its entry in SOURCE, after a
+check that both connect the same pins. Every other line of TARGET is kept as it is. The script fails if a
+named net is missing from either file, if its pins differ, if TARGET already has wiring for a net of NETS,
+or if SOURCE has none.
 """
 import re
 import sys
@@ -52,14 +53,20 @@ def pins_and_routing(lines, span):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         raise SystemExit(__doc__)
-    target_path, source_path, nets_path, out_path = sys.argv[1:]
+    target_path, source_path, nets_path, out_path = sys.argv[1:5]
     target = open(target_path).read().split("\n")
     source = open(source_path).read().split("\n")
     names = [name.strip() for name in open(nets_path) if name.strip()]
     if not names:
         raise SystemExit("no nets to splice")
+    rerouted = set()
+    if len(sys.argv) == 6:
+        rerouted = {name.strip() for name in open(sys.argv[5]) if name.strip()}
+        if rerouted & set(names):
+            raise SystemExit("a net is listed both as unrouted and as rerouted")
+        names += sorted(rerouted)
     target_entries = net_entries(target)
     source_entries = net_entries(source)
     replacement = {}
@@ -74,7 +81,7 @@ def main():
         source_pins, source_routing = pins_and_routing(source, source_entries[key])
         if target_pins != source_pins:
             raise SystemExit(f"net {name} connects other pins in the two files")
-        if target_routing:
+        if target_routing and name not in rerouted:
             raise SystemExit(f"net {name} already has wiring in {target_path}")
         if not source_routing:
             raise SystemExit(f"net {name} has no wiring in {source_path}")
@@ -92,7 +99,7 @@ def main():
             number += 1
     with open(out_path, "w") as handle:
         handle.write("\n".join(out))
-    print(f"spliced the wiring of {len(replacement)} nets into {out_path}")
+    print(f"spliced the wiring of {len(replacement)} nets, {len(rerouted)} of them rerouted, into {out_path}")
 
 
 if __name__ == "__main__":
