@@ -39,7 +39,7 @@ while {[gets $channel line] >= 0} {
   }
   if {[string match "END NETS*" $line]} break
   if {[regexp {^\s*- (\S+)} $line -> net_name]} continue
-  if {[regexp {(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} {
+  if {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+| MASK \d+)* \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} {
     dict lappend patches $net_name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
   } elseif {[string match "* RECT *" $line]} {
     error "unread patch of net $net_name: $line"
