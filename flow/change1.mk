@@ -48,16 +48,15 @@ change1-synth: change1-rtl
 
 # ECO ON THE BASE'S FINAL DATABASE
 # The base database is hashed itself, so that a rebuilt base reruns the ECO. CHANGE1_BASE names the target that
-# builds it; it is left empty where a finished base database is copied in. Four steps: the cells are added and
-# placed on the base database and the patched design is written as DEF (flow/eco_change1.tcl); the changed
-# nets are routed in a session of their own with every other net held as special wiring
-# (flow/route_held.tcl); their wiring is spliced into the patched DEF (scripts/splice_def_nets.py); and
-# the spliced DEF becomes the revision's database, netlist, parasitics and reports (flow/eco_change1_final.tcl).
+# builds it; it is left empty where a finished base database is copied in. The cells are added and placed on
+# the base database and the patched design is written as DEF (flow/eco_change1.tcl); flow/route_held.sh routes
+# the changed nets with every other net held and splices their wiring into the patched DEF; and the spliced DEF
+# becomes the revision's database, netlist, parasitics and reports (flow/eco_change1_final.tcl).
 CHANGE1_BASE ?= eco
-CHANGE1_HANDOVER := $(addprefix $(CHANGE1_BUILD)/,eco_unrouted.def eco_nets.txt eco_cells.txt eco_summary.tcl eco_routed_nets.def eco_routed_nets.tcl eco_routed_nets_rerouted.txt eco_final.def)
+CHANGE1_HANDOVER := $(addprefix $(CHANGE1_BUILD)/,eco_unrouted.def eco_nets.txt eco_cells.txt eco_summary.tcl eco_final*)
 eco-change1: $(CHANGE1_BASE) change1-synth
 	$(call change1_stage,eco,$(RESULTS)/final.odb $(RESULTS)/1_synth.v $(CHANGE1_RESULTS)/1_synth.v \
-	  $(SETTINGS) flow/layer_adjustments.tcl flow/eco_change1.tcl flow/route_held.tcl flow/eco_change1_final.tcl \
+	  $(SETTINGS) flow/layer_adjustments.tcl flow/eco_change1.tcl flow/route_held.tcl flow/route_held.sh flow/check_held.tcl flow/eco_change1_final.tcl \
 	  scripts/eco_cones.py scripts/splice_def_nets.py,\
 	  rm -f $(CHANGE1_HANDOVER) && \
 	  python3 scripts/eco_cones.py $(RESULTS)/1_synth.v $(CHANGE1_RESULTS)/1_synth.v ogu_bank_select u_bank_select \
@@ -65,14 +64,9 @@ eco-change1: $(CHANGE1_BASE) change1-synth
 	    || { cat $(CHANGE1_BUILD)/logs/eco_cones.log; exit 1; }; \
 	  $(OPENROAD_BATCH) flow/eco_change1.tcl > $(CHANGE1_BUILD)/logs/eco_change1.log 2>&1 \
 	    || { tail -20 $(CHANGE1_BUILD)/logs/eco_change1.log; exit 1; }; \
-	  ROUTE_IN=$(CHANGE1_BUILD)/eco_unrouted.def ROUTE_NETS=$(CHANGE1_BUILD)/eco_nets.txt \
-	    ROUTE_CELLS=$(CHANGE1_BUILD)/eco_cells.txt ROUTE_OUT=$(CHANGE1_BUILD)/eco_routed_nets.def \
-	    $(OPENROAD_BATCH) flow/route_held.tcl > $(CHANGE1_BUILD)/logs/eco_change1_route.log 2>&1 \
+	  flow/route_held.sh $(CHANGE1_BUILD)/eco_unrouted.def $(CHANGE1_BUILD)/eco_nets.txt $(CHANGE1_BUILD)/eco_cells.txt \
+	    $(CHANGE1_BUILD)/eco_final.def > $(CHANGE1_BUILD)/logs/eco_change1_route.log 2>&1 \
 	    || { tail -20 $(CHANGE1_BUILD)/logs/eco_change1_route.log; exit 1; }; \
-	  python3 scripts/splice_def_nets.py $(CHANGE1_BUILD)/eco_unrouted.def $(CHANGE1_BUILD)/eco_routed_nets.def \
-	    $(CHANGE1_BUILD)/eco_nets.txt $(CHANGE1_BUILD)/eco_final.def $(CHANGE1_BUILD)/eco_routed_nets_rerouted.txt \
-	    > $(CHANGE1_BUILD)/logs/eco_splice.log 2>&1 \
-	    || { cat $(CHANGE1_BUILD)/logs/eco_splice.log; exit 1; }; \
 	  $(OPENROAD_BATCH) flow/eco_change1_final.tcl > $(CHANGE1_BUILD)/logs/eco_change1_final.log 2>&1 \
 	    || { tail -20 $(CHANGE1_BUILD)/logs/eco_change1_final.log; exit 1; })
 

@@ -12,7 +12,7 @@ load_stage $change_build/eco_final.def
 shift_enable_setup_free
 
 source $change_build/eco_summary.tcl
-source $change_build/eco_routed_nets.tcl
+source $change_build/eco_final_route.tcl
 set channel [open $change_build/eco_nets.txt]
 set to_route [split [string trim [read $channel]] \n]
 close $channel
@@ -46,6 +46,7 @@ note $report [format "Base: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast"
 note $report [format "Cells added %d, swept %d, loads moved %d, nets rerouted %d, router violations %d" \
   [llength $added] $swept_count $moved_count [llength $to_route] $violations]
 note $report [format "Nets held as special wiring in the route: %d; nets rerouted since they crossed a placed cell: %d" $held $rerouted_count]
+note $report [format "Route rounds: %d; rule-check markers touching routed nets after the last: %d" $route_rounds $held_markers]
 note $report [format "ECO: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 note $report [format "ECO: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 foreach inst $added {
@@ -62,5 +63,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $change_reports/final_hold.txt
 
 if {$violations > 0} {
-  puts "ECO1 WARNING: $violations router markers after the ECO ($change_build/eco_routed_nets_drc.rpt)"
+  puts "ECO1 WARNING: $violations router markers after the ECO ($change_build/eco_final_round1_drc.rpt)"
 }

@@ -23,7 +23,9 @@ set to_route [split [string trim [read $channel]] \n]
 close $channel
 set routing {}
 foreach name $to_route {
-  if {[$block findNet $name] eq "NULL"} { error "net $name to route is not in the patched design" }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "net $name to route is not in the patched design" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set routing $name 1
 }
 

@@ -10,6 +10,7 @@ check that both connect the same pins. Every other line of TARGET is kept as it 
 named net is missing from either file, if its pins differ, if TARGET already has wiring for a net of NETS,
 or if SOURCE has none.
 """
+import os
 import re
 import sys
 
@@ -59,14 +60,14 @@ def main():
     target = open(target_path).read().split("\n")
     source = open(source_path).read().split("\n")
     names = [name.strip() for name in open(nets_path) if name.strip()]
-    if not names:
-        raise SystemExit("no nets to splice")
     rerouted = set()
     if len(sys.argv) == 6:
         rerouted = {name.strip() for name in open(sys.argv[5]) if name.strip()}
         if rerouted & set(names):
             raise SystemExit("a net is listed both as unrouted and as rerouted")
         names += sorted(rerouted)
+    if not names:
+        raise SystemExit("no nets to splice")
     target_entries = net_entries(target)
     source_entries = net_entries(source)
     replacement = {}
@@ -97,8 +98,9 @@ def main():
         else:
             out.append(target[number])
             number += 1
-    with open(out_path, "w") as handle:
+    with open(out_path + ".part", "w") as handle:
         handle.write("\n".join(out))
+    os.replace(out_path + ".part", out_path)
     print(f"spliced the wiring of {len(replacement)} nets, {len(rerouted)} of them rerouted, into {out_path}")
 
 
