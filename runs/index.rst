@@ -300,6 +300,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - lvs and routing pass
      - 44,257 cells
      - :doc:`t6_setup_margin`
+   * - T7 change order 1 routed with the other nets held, on R4's final database
+     - 44a6329, flow of d09af93
+     - change order ECO in three versions; sign-off's routing, DRC, LVS, frozen, slack, clock and electrical checks
+     - +3.9 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF)
+     -
+     - 0 router markers; routing, DRC and LVS pass (second version: seven corner-spacing markers)
+     - 44,267 cells
+     - :doc:`t7_held_route`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
