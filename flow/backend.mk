@@ -20,18 +20,26 @@ route: grt
 	$(call stage,route,$(STAMPS)/grt $(SETTINGS) flow/drt.tcl,\
 	  $(OPENROAD_BATCH) flow/drt.tcl > $(FLOW_BUILD)/logs/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/8_route.log; exit 1; })
 
-# Timing ECO on the routed database, and the final views. The stage stops with status 3 when the router finds
-# a pin without an access point, and starts again from the routed database with that cell's nets rerouted;
-# it stops with status 4 when its repair is only threshold swaps, and the next start makes them on the
-# routed wires (flow/eco.tcl). A fourth start is not made.
+# Timing ECO on the routed database, and the final views. The stage stops with status 4 when its repair is
+# only threshold swaps, and the next start makes them on the routed wires (flow/eco.tcl). It stops with
+# status 5 when cells were added or moved: flow/route_held.sh then routes the changed nets with every other
+# net held and splices their wiring into the patched DEF, and flow/eco_final.tcl writes the final views.
 eco: route
-	$(call stage,eco,$(STAMPS)/route $(SETTINGS) flow/eco.tcl,\
-	  rm -f $(FLOW_BUILD)/reports/8_eco_blind.txt $(FLOW_BUILD)/reports/8_eco_swaps.txt; \
-	  for start in 1 2 3; do \
+	$(call stage,eco,$(STAMPS)/route $(SETTINGS) flow/eco.tcl flow/eco_final.tcl flow/route_held.tcl flow/route_held.sh \
+	  flow/check_held.tcl flow/layer_adjustments.tcl scripts/splice_def_nets.py,\
+	  rm -f $(FLOW_BUILD)/reports/8_eco_swaps.txt $(RESULTS)/8_eco_*; \
+	  for start in 1 2; do \
 	    status=0; $(OPENROAD_BATCH) flow/eco.tcl > $(FLOW_BUILD)/logs/8_eco.log 2>&1 || status=$$?; \
 	    cp $(FLOW_BUILD)/logs/8_eco.log $(FLOW_BUILD)/logs/8_eco_start$$start.log; \
-	    [ $$status -eq 3 ] || [ $$status -eq 4 ] || break; \
+	    [ $$status -eq 4 ] || break; \
 	  done; \
+	  if [ $$status -eq 5 ]; then \
+	    flow/route_held.sh $(RESULTS)/8_eco_unrouted.def $(RESULTS)/8_eco_nets.txt $(RESULTS)/8_eco_cells.txt \
+	      $(RESULTS)/8_eco_spliced.def > $(FLOW_BUILD)/logs/8_eco_route.log 2>&1 \
+	      || { tail -20 $(FLOW_BUILD)/logs/8_eco_route.log; exit 1; }; \
+	    status=0; $(OPENROAD_BATCH) flow/eco_final.tcl > $(FLOW_BUILD)/logs/8_eco_final.log 2>&1 || status=$$?; \
+	    [ $$status -eq 0 ] || { tail -20 $(FLOW_BUILD)/logs/8_eco_final.log; exit 1; }; \
+	  fi; \
 	  [ $$status -eq 0 ] || { tail -20 $(FLOW_BUILD)/logs/8_eco.log; exit 1; })
 
 # GDS

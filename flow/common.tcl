@@ -76,3 +76,18 @@ proc routing_layer_adjustments {} {
   source [file join $::env(PROJECT_ROOT) flow layer_adjustments.tcl]
   dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
 }
+
+# SLEW ON EXTRACTED WIRES
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}

@@ -54,5 +54,6 @@ export SCAN_CHAINS = 16
 # The ECO stage splits slow data nets and clock leaves on the routed database's extracted wires only when
 # this is 1 (flow/eco.tcl); trial T3 has not finished, so release runs leave it at 0
 export ECO_SPLIT = 0
+export ECO_HOLD_MARGIN = 0
 export THREADS ?= 4
 export NUM_CORES = $(THREADS)

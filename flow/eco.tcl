@@ -5,15 +5,6 @@ shift_enable_setup_free
 
 set block [ord::get_db_block]
 set start [clock seconds]
-# Pins without an access point in an earlier start of this stage, one to a line (see the ECO route below)
-set blind_file $reports/8_eco_blind.txt
-set blind_pins {}
-if {[file exists $blind_file]} {
-  set channel [open $blind_file]
-  set blind_pins [split [string trim [read $channel]] \n]
-  close $channel
-}
-
 # THRESHOLD SWAPS DECIDED BY AN EARLIER START
 # A repair made only of threshold swaps keeps the routed wires (see TIMING ECO below), but a swap made by
 # repair_timing, which needs global route's incremental mode, takes the wires off the swapped cells' nets
@@ -75,9 +66,6 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 100000 
 # with ECO_SPLIT = 1.
 # Routing them again at double width and spacing, tried in run R1, left about 40% of the ECO route's
 # violations on that one net and the route did not converge.
-proc clock_pin_slew {pin} {
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
 set slew_limit 55.0
 set slow_clock_nets {}
 set slew_before 0.0
@@ -134,15 +122,6 @@ puts "ECO: $markers router markers on [dict size $marked] nets"
 # over 85% of the limit in this view are therefore listed, and split below with ECO_SPLIT = 1.
 set data_slew_limit 320.0
 set data_slew_split [expr {0.85 * $data_slew_limit}]
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
-}
 set slow_data_nets {}
 set data_slew_before 0.0
 foreach net [$block getNets] {
@@ -233,7 +212,9 @@ set split_count 0
 # Threshold swaps, which need no route, work to a setup margin of 8 ps, the margin of run F3; a start that
 # makes swaps listed by the first one only checks that setup is met
 set setup_target [expr {$swaps_applied > 0 ? 0.0 : 8.0}]
-if {$setup_before < $setup_target || $hold_before < 0 || [dict size $marked] > 0 || [dict size $split_nets] > 0} {
+# ECO_HOLD_MARGIN (flow/config.mk) sets a hold margin at the fast corner for the first start to work to
+set hold_target [expr {$swaps_applied > 0 || ![info exists ::env(ECO_HOLD_MARGIN)] ? 0.0 : $::env(ECO_HOLD_MARGIN)}]
+if {$setup_before < $setup_target || $hold_before < $hold_target || [dict size $marked] > 0 || [dict size $split_nets] > 0} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
@@ -254,7 +235,7 @@ if {$setup_before < $setup_target || $hold_before < 0 || [dict size $marked] > 0
       repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
   }
-  if {$hold_before < 0} { repair_timing -hold -hold_margin 3 -allow_setup_violations }
+  if {$hold_before < $hold_target} { repair_timing -hold -hold_margin [expr {max($hold_target, 3.0)}] -allow_setup_violations }
 
   # Slow nets are split after the repair, which thus judges every path on extracted wires; a split net has
   # none until the final extraction
@@ -332,78 +313,40 @@ if {$route_needed} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
+  # A threshold swap in place keeps its outline and pins, so it is not counted as a changed cell
   set touched $marked
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location
+      regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_cell
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+      if {$old_cell eq $cell && $old_location eq [$inst getLocation]} continue
+    }
     lappend changed $inst
   }
 
-  # The nets of cells within 1.5 um of a new, moved or resized cell are rerouted too, clock nets aside. Kept,
-  # one of them stopped the router in run F5 (DRT-1231 on u_stage.input_data[71]/SE, a scan-enable pin whose
-  # net the repair had not touched).
-  set margin [expr {int(1.5 * $dbu)}]
-  set neighbours {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    dict set neighbours [$inst getName] $inst
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[[$other getMaster] isBlock] || [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
-          [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-      dict set neighbours [$other getName] $other
-    }
-  }
+  # The nets of every new, moved or resized cell are routed again. Nets of other cells whose wires pass over
+  # or beside a changed cell are found and routed again by flow/route_held.tcl.
   set changed_names [lmap inst $changed {$inst getName}]
-  dict for {name inst} $neighbours {
-    set own [expr {$name in $changed_names}]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {!$own && [$net getSigType] eq "CLOCK"} continue
       dict set touched [$net getName] $net
     }
   }
-  # Pins that stopped the router in an earlier start of this stage (below): their cells' nets are rerouted
-  foreach pin $blind_pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-    puts "ECO: the nets of [$inst getName] are rerouted too, after DRT-1231 on $pin in an earlier start"
+  # A net that lost its wire in global route's incremental mode without a changed pin is routed too
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] $net }
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   set changed_nets [dict size $touched]
-  puts "ECO: $changed_nets nets rerouted"
-  global_route -end_incremental
-
-  # The router can stop at once on a pin without an access point (DRT-1231), on u_stage.input_data[71]/SE in
-  # runs F5 and R3. A second detailed_route in the same session then routes every net again (R3: 21,269
-  # violations in its first iteration, as many as the first full route), since the failed call has taken the
-  # wires out of the database. The stage therefore stops with status 3 and lists the pin; the make recipe
-  # starts it again from the routed database, and the nets of each listed pin's cell lose their wires with
-  # the others above.
-  set listing $reports/8_eco_route.log
-  if {[catch {tee -file $listing [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1]} message]} {
-    set channel [open $listing]
-    set blind [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $blind]} { error "ECO route failed: $message" }
-    set channel [open $blind_file a]
-    foreach {line pin} $blind {
-      if {$pin in $blind_pins} { error "ECO route: $pin has no access point even with its cell's nets rerouted" }
-      puts $channel $pin
-      puts "ECO: DRT-1231 on $pin; the stage starts again with the nets of its cell rerouted"
-    }
-    close $channel
-    exit 3
-  }
+  puts "ECO: $changed_nets nets to route"
   set fill_cells {}
   foreach vt {L R SL} {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$vt }
@@ -411,63 +354,33 @@ if {$route_needed} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  set violations [drt::detailed_route_num_drvs]
-}
 
-# FINAL VIEWS
-# Written before extraction, which drops the router's patches
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
-reference_ports
-
-# REPORTS
-set report [open $reports/8_eco.txt w]
-proc note {channel text} {
-  puts $text
-  puts $channel $text
+  # HAND-OVER TO THE ROUTE
+  # flow/route_held.sh routes the changed nets with every other net held and splices their wiring into the
+  # patched DEF, and flow/eco_final.tcl writes the final views from it. A detailed route of the whole routed
+  # design, as this stage ran it up to run R4, reworked every region of the block for a few changed nets.
+  write_def $results/8_eco_unrouted.def
+  set channel [open $results/8_eco_nets.txt w]
+  puts $channel [join [dict keys $touched] \n]
+  close $channel
+  set channel [open $results/8_eco_cells.txt w]
+  puts $channel [join $changed_names \n]
+  close $channel
+  set slow_clock_count [dict size $slow_clock_nets]
+  set slow_data_count [dict size $slow_data_nets]
+  set channel [open $results/8_eco_summary.tcl w]
+  foreach name {setup_before hold_before swaps_applied setup_target hold_target changed_nets split_count swaps slew_before
+                slew_limit slow_clock_count data_slew_before data_slew_split slow_data_count start} {
+    puts $channel [list set $name [set $name]]
+  }
+  if {$swaps_applied > 0} {
+    puts $channel [list set routed_setup $routed_setup]
+    puts $channel [list set routed_hold $routed_hold]
+  }
+  close $channel
+  puts "ECO: the patched design is written for the route of its $changed_nets changed nets"
+  exit 5
 }
-note $report [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" [expr {$swaps_applied > 0 ? "After the swaps" : "Routed"}] $setup_before $hold_before]
-note $report [format "Nets rerouted by the ECO: %d, router violations after it: %d" $changed_nets $violations]
-if {$swaps_applied > 0} {
-  note $report [format "Routed (first start): setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $routed_setup $routed_hold]
-  note $report [format "Threshold swaps: %d, made by odb on the routed wires; no detailed route" $swaps_applied]
-} elseif {$route_needed} {
-  note $report [format "Threshold swaps: %d, with other changes; detailed route run" $swaps]
-} elseif {[info exists unchanged]} {
-  note $report [format "Repair to a setup margin of %.0f ps changed no cell; no detailed route" $setup_target]
-} else {
-  note $report "No repair: setup at or above its margin, hold met and no router marker on the routed database"
-}
-set slew_after 0.0
-foreach pin [all_registers -clock_pins] { set slew_after [expr {max($slew_after, [clock_pin_slew $pin])}] }
-note $report [format "Clock pin slew at slow: %.1f ps routed, %.1f ps final; %d leaf nets over %.0f ps" $slew_before $slew_after [dict size $slow_clock_nets] $slew_limit]
-set data_slew_after 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 9} continue
-  set data_slew_after [expr {max($data_slew_after, [worst_load_slew $net])}]
-}
-note $report [format "Load slew on nets of 8 loads or more: %.1f ps routed, %.1f ps final; %d nets over %.0f ps, %d nets split in all" \
-  $data_slew_before $data_slew_after [dict size $slow_data_nets] $data_slew_split $split_count]
-note $report [format "Final: setup WNS %.1f ps, TNS %.1f ps at slow" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-note $report [format "Final: hold WNS %.1f ps at fast, %.1f ps at slow" [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { incr cells }
-}
-note $report [format "Cells: %d, run time %d s" $cells [expr {[clock seconds] - $start}]]
-close $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/8_final_setup.txt
-report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $reports/8_final_setup_end.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/8_final_hold.txt
-
-# A router marker that survives the ECO is left for sign-off's routing check to judge, so that the GDS and
-# the sign-off run still show everything else about the block
-if {$violations > 0} {
-  puts "ECO WARNING: $violations router markers remain after the ECO (reports/8_eco_drc.rpt)"
-}
+set slow_clock_count [dict size $slow_clock_nets]
+set slow_data_count [dict size $slow_data_nets]
+source [file join [file dirname [info script]] eco_final.tcl]

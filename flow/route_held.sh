@@ -2,7 +2,7 @@
 # Usage: flow/route_held.sh PATCHED.def NETS.txt CELLS.txt OUT.def
 # Routes the nets of NETS in PATCHED.def with every other net held (flow/route_held.tcl), splices their
 # wiring into OUT.def, then checks the rules around the routed nets (flow/check_held.tcl) and routes the
-# nets of any marker again, for at most two more rounds. OUT_route.tcl gets the figures of the rounds.
+# nets of any marker again, for at most four more rounds. OUT_route.tcl gets the figures of the rounds.
 set -euo pipefail
 patched=$1
 nets=$2
@@ -23,7 +23,7 @@ cp ${stem}_round1.tcl ${stem}_route.tcl
 # The router does not count corner spacing to held wiring, so the rules are checked on the spliced design
 rounds=1
 markers=0
-for round in 2 3 4; do
+for round in 2 3 4 5 6; do
   CHECK_DEF=$out CHECK_NETS=$routed CHECK_OUT=${stem}_check$((round - 1)).txt \
     $openroad_batch flow/check_held.tcl > ${stem}_check$((round - 1)).log 2>&1 \
     || { tail -20 ${stem}_check$((round - 1)).log; exit 1; }
@@ -31,7 +31,7 @@ for round in 2 3 4; do
   markers=$(sed -n 's/^Held check: [0-9]* tiles, \([0-9]*\) markers.*/\1/p' ${stem}_check$((round - 1)).log)
   [ -n "$markers" ] || { echo "no marker count in ${stem}_check$((round - 1)).log"; exit 1; }
   [ "$markers" -gt 0 ] || break
-  [ "$round" -lt 4 ] || break
+  [ "$round" -lt 6 ] || break
   : > ${stem}_none.txt
   ROUTE_IN=$out ROUTE_NETS=${stem}_check$((round - 1)).txt ROUTE_CELLS= ROUTE_OUT=${stem}_round$round.def \
     $openroad_batch flow/route_held.tcl > ${stem}_round$round.log 2>&1 || { tail -20 ${stem}_round$round.log; exit 1; }

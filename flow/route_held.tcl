@@ -174,7 +174,10 @@ if {[llength $unrouted]} { error "nets without wires outside the change: [join [
 routing_layer_adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -verbose
-detailed_route -output_drc [file rootname $::env(ROUTE_OUT)]_drc.rpt -verbose 1
+# A violation against held wiring that the router cannot clear stays through every later iteration (trial
+# T8: 4 violations from the 6th iteration to the 25th, when it was stopped), so the route stops at 16 and
+# the clean-up rounds of flow/route_held.sh release the held nets of what is left
+detailed_route -output_drc [file rootname $::env(ROUTE_OUT)]_drc.rpt -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 foreach name $to_route {
