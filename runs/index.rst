@@ -310,6 +310,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router markers; routing, DRC and LVS pass (second version: seven corner-spacing markers)
      - 44,267 cells
      - :doc:`t7_held_route`
+   * - T8 ECO stage with the held route, a net split and a 4 ps hold margin, on R4's routed database
+     - 44a6329, flow of f100181
+     - ECO stage: 3 swaps, 4 hold buffers, 3 nets split; second route round stopped at 4 violations
+     -
+     -
+     -
+     -
+     - 133 nets routed to 0 violations in the first round; 53 rule-check markers after it
+     -
+     - :doc:`t8_eco_held_route`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
