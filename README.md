@@ -118,12 +118,12 @@ Icarus Verilog, KLayout and Python 3.
 | `make cases` | the reference model's self-check, then `tests/cases` from the model | seconds |
 | `make cts`, `make grt` | clock trees with repair, then global route with repair and the layer adjustments of `flow/layer_adjustments.tcl` (`flow/backend.mk`) | 15 and 41 min on 12 threads (run R4) |
 | `make route` | detailed route and fill | 100 min on 12 threads in run R4 (R3, without layer adjustments: 124), about 25 GB |
-| `make eco` | timing and router-marker ECO on the routed database (threshold swaps first, made on the routed wires with no route when they suffice; then sizing, hold buffers and, with `ECO_SPLIT = 1`, a split of each data net over 85% of the slew limit and of each clock leaf with a pin over 55 ps at SS, which are routed), final database, netlist and SPEF; on DRT-1231 it starts again from the routed database | 3 min in run R4 (nothing to repair) and about 6 min for swaps alone (trial T5); 38 min with a route (run R2) |
+| `make eco` | timing and router-marker ECO on the routed database: threshold swaps first, made on the routed wires with no route when they suffice (to an 8 ps setup margin); otherwise sizing, hold buffers (to `ECO_HOLD_MARGIN`, 0) and, with `ECO_SPLIT = 1`, a split of each slow data net and clock leaf, whose nets are routed with every other net held (`flow/route_held.sh`); final database, netlist and SPEF | about 6 min for swaps alone (trials T5 and T6); a held route took 37 min on 3 threads for 133 nets (trial T8, unfinished) |
 | `make gds`, `make handoff` | GDS by KLayout, then abstract LEF, Liberty and SPEF for SS, TT and FF (each corner in its own session, from the constraints without driving cells), netlist and SDC by mode in `build/flow/views` | a few minutes |
 | `make checks` | four-state run, SLVT share, utilization, macro-channel usage, scan shift simulation and reset fan-out on the final database | about 4 min |
 | `make hold-buffers` | hold buffers by the endpoints they serve, after the clock tree, global route and the ECO (`scripts/report_hold_buffers.tcl`) | about 3 min |
 | `make change1-rtl`, `make change1-synth` | change order 1: the patch of `eco/` applied to a copy of the RTL in `build/change1/rtl`, and its synthesis | about 3 min |
-| `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`), its GDS, and its views in `build/change1/views` | 60 min on 6 threads for the ECO on R2's database (76 min on 4 threads in run E1) |
+| `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`): its nets routed with every other net held, with rule-check rounds (`flow/route_held.sh`), then its GDS and its views in `build/change1/views` | about 45 min on 3 threads beside other runs (trial T7: three route rounds of 11, 11 and 5 min), against 59 min for three unfinished iterations of the whole-block route on 12 threads in run R4 |
 | `make signoff-change1` | `signoff run signoff/ogu_change1.toml`, the 300-cell check and the scan shift simulation of the changed revision | |
 | `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has (run R4: the base's sign-off run held 23.3 GB); it fails when either fails | 3 h 46 min for the base from a clean checkout on 12 threads with `SIGNOFF_THREADS=10` (run R4, 45 min of it the sign-off run) |
 
