@@ -320,6 +320,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 133 nets routed to 0 violations in the first round; 53 rule-check markers after it
      -
      - :doc:`t8_eco_held_route`
+   * - R5 release run, ``make signoff`` in one start
+     - 44a6329, flow of 03c7743
+     - base: ECO (3 threshold swaps, no route), GDS, whole sign-off run (SIGNOFF OPEN: data slew and die area listed), views, own checks; change order's branch stopped at its start
+     - +12.5 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 44,257 cells
+     - :doc:`r5_release`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
@@ -351,7 +361,7 @@ select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_sele
 +0.1 ps, and the placed design reads +3.6 ps at SS with ideal clocks (TNS 0) in both the flow and ``func``
 views. The floorplan check passes on it. Later stages were not run on it.
 
-``layout.png`` is run R2's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
+``layout.png`` is run R5's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
 layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no layout in the
 kit, so they show as their pin and grid shapes only. ``make picture`` draws
 the placed database by unit instead (``flow/picture.tcl`` and ``flow/picture.py``).
