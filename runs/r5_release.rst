@@ -119,3 +119,23 @@ with the scripts of 03c7743, which route the change with the other nets held but
 rounds. That version left seven corner-spacing markers on R4's database (trial T7, second version), which
 fail sign-off's routing and DRC checks, so the branch was stopped at 05:38, and the cores went to a whole
 sign-off run of T7's third version instead. R5 is therefore not release 1.0.
+
+Hold buffers by the endpoints they serve
+----------------------------------------
+
+``make hold-buffers`` on R5's final database after the run (``scripts/report_hold_buffers.tcl``; a buffer
+that serves several classes is counted under their combination)::
+
+    Class                                                       Buffers   Area um2   Leakage nW  Endpoints
+    flop D                                                         2801     204.19       2655.7       1185
+    scan input (SI)                                                2476     180.50       2334.2       1929
+    staging bank write data                                         927      67.58        877.5        267
+    operand bank write data                                         856      62.40        809.8        495
+    flop D + scan input (SI)                                        311      22.67        291.6          -
+    operand bank write data + scan input (SI)                       268      19.54        250.9          -
+    metadata buffer write data                                       99       7.22         94.0        124
+    ...
+    Total                                                          7920     577.37       7491.2      10182
+
+Functional flops and scan inputs take two thirds of the buffers, and the macros' write data about a
+quarter. No change to the hold repair's cause was made in R5.

@@ -49,7 +49,7 @@ the same route when its repair adds or moves cells (trial T8, runs/t8_eco_held_r
   pins (trial T1, runs/t1_turned_banks.rst). That is one attempt of the three that a miss needs; the other
   ways we know of change the memories that the requirements fix, and were not run.
 - Utilization stays below 48% for the same reason (43.07% placed, 45.74% final in R5).
-- Hold at its cause: the 7,920 hold buffers (577 um2) of R4 and R5 were not yet reduced.
+- Hold at its cause: the 7,920 hold buffers (577 um2) counted on R4's databases, which R5 repeated, were not yet reduced.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
