@@ -137,5 +137,5 @@ that serves several classes is counted under their combination)::
     ...
     Total                                                          7920     577.37       7491.2      10182
 
-Functional flops and scan inputs take two thirds of the buffers, and the macros' write data about a
-quarter. No change to the hold repair's cause was made in R5.
+Functional flops and scan inputs take about 70% of the buffers, and the macros' write data about 28%.
+No change to the hold repair's cause was made in R5.
