@@ -302,7 +302,7 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - :doc:`t6_setup_margin`
    * - T7 change order 1 routed with the other nets held, on R4's final database
      - 44a6329, flow of d09af93
-     - change order ECO in three versions; sign-off's routing, DRC, LVS, frozen, slack, clock and electrical checks
+     - change order ECO in three versions; a whole sign-off run of the third (SIGNOFF OPEN: data slew and die area listed, as the base)
      - +3.9 (sign-off, SS)
      - 0
      - +2.6 (sign-off, FF)
