@@ -9,6 +9,21 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 routing_layer_adjustments
 
+
+# CLOCK SINKS HELD IN LEGALIZATION
+# A cell that legalization moves puts its nets back into incremental global routing, which lays a clock leaf
+# again as a chain through its sinks (run R6: one scheduler leaf at 86 ps at slow against 54 ps when routed
+# in one pass). Cells on clock nets are held in place while the repair buffers are legalized around them.
+proc hold_clock_cells {status} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus $status }
+    }
+  }
+}
+
 # GLOBAL ROUTE
 pin_access
 # The layer table goes to a report of its own; the router writes the overflow markers only where there are some
@@ -27,7 +42,9 @@ puts [format "GRT: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold W
 # longer than global routing estimates
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
+hold_clock_cells FIRM
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -36,7 +53,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 8 -repair_tns 100
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
+hold_clock_cells FIRM
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
 # REPORTS

@@ -330,6 +330,26 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router markers; DRC and LVS pass
      - 44,257 cells
      - :doc:`r5_release`
+   * - R6 release run, ``make signoff`` in one start, new machine
+     - 44a6329, flow of 4c9caf7
+     - both revisions: SIGNOFF FAIL (clock-pin slew 83.06 ps at TT on one scheduler leaf laid as a chain; data slew 323.8 ps on net9313; die area listed); change order 1's held route 0 violations, 14 cells, scan 527 cycles
+     - +9.0 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 43,989 cells
+     - :doc:`r6_release`
+   * - T12 and T13 global route of R6's databases: routing alpha, one-pass route, clock cells held in legalization
+     - 44a6329, flow of 4c9caf7
+     - global-route stage only (T13 with ``hold_clock_cells``)
+     - +5.4 (estimated, T13)
+     -
+     - +6.0 (estimated, T13)
+     -
+     - worst clock pin 86.7 to 53.7 ps estimated; worst data load 341.8 ps estimated
+     - 43,976 cells
+     - :doc:`t13_clock_leaf`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18

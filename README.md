@@ -17,6 +17,20 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. Release 1.0 has not been made.
 
+The latest whole run is release run R6 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
+4c9caf7, in one start, on a new machine, runs/r6_release.rst). It took 2 h 12 min for both revisions and ended
+in **SIGNOFF FAIL** for both, so it is not release 1.0. On the same scripts the machine's route differs from
+R5's, and one scheduler clock leaf was laid as a chain through its flops: clock-pin slew 83.06 ps at TT
+against 60 (failed, not listed), data slew 323.8 ps at SS on another net of placement repair (listed), die
+area (listed). Setup +9.0 ps at SS and hold +0.7 ps at FF were met; DRC, LVS, routing, IR drop, port-register
+skew (34.9 ps), the bench and mutants passed. In the changed revision the held route ended with no violation,
+14 cells changed and the scan shift ran 527 cycles. The chained leaf comes from the global-route stage's
+incremental passes after repair. The stage now holds every cell on a clock net in place while repair
+buffers are legalized (trial T13, runs/t13_clock_leaf.rst), which brought the leaf from 86.7 to 53.7 ps on
+global-route estimates. That change is on main but has not yet been through detailed routing or sign-off.
+
+The figures below, and the table, are still those of R5 unless a line names R6.
+
 The last whole sign-off run of the base revision is release run R5's (`make signoff THREADS=12
 SIGNOFF_THREADS=10` from a clean clone of 03c7743, in one start, runs/r5_release.rst): **SIGNOFF OPEN**, with
 27 checks passed and only two items open, both listed in `signoff/pending`: data slew (366.3 ps at SS against
@@ -38,13 +52,14 @@ is in `runs/signoff.csv`. The base's ECO stage uses
 the same route when its repair adds or moves cells (trial T8, runs/t8_eco_held_route.rst, unfinished).
 
 - Closed in R5: setup at SS, TT and FF in both modes, hold, port-register skew (39.9 ps at SS, 30.7 at TT,
-  25.5 at FF against 45.5), clock-pin slew (57.4 ps at TT), router markers (none after detailed route),
+  25.5 at FF against 45.5), clock-pin slew (57.4 ps at TT; failed again in R6 at 83.06 ps, see above), router markers (none after detailed route),
   global route without overflow, DRC, LVS and routing, static IR drop, power, the bench, coverage, mutants,
   equivalence, gate-level simulation, the record, and the own checks (SLVT share, macro-channel usage, scan
   shift through 16 chains, four-state run, reset fan-out), with utilization open.
 - Data slew: open. The failing net moves with each route (R2: a BUFx10 with 100 loads at 334.9 ps at FF; R4
-  and R5: a BUFx5 driving 32 buffers over 33 x 33 um at 366.3 ps at SS), and placement and global-route
-  estimates do not find it. Attempts: upsizing (R2), a fanout bound at placement (T2), a split of slow nets on
+  and R5: a BUFx5 driving 32 buffers over 33 x 33 um at 366.3 ps at SS; R6: a BUFx6f with 8 loads over 102 x 35
+  um at 323.8 ps). R6's net shows at 410.9 ps on the global-route stage's own estimate, after its
+  incremental passes. Attempts: upsizing (R2), a fanout bound at placement (T2), a split of slow nets on
   the routed database (T3 with the whole-block route and T8 with the held route, both unfinished;
   `ECO_SPLIT = 0`).
 - Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). A 4:1 die of 27,900 um2 is at most 83.5 um
