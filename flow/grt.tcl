@@ -58,6 +58,26 @@ detailed_placement
 hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
+# SLEW AND SETUP ON THE LAST ROUTES
+# The incremental routes after repair lay some nets slower than the routes that repair judged: in run R7 a
+# 90 um net of placement repair lost about 40 ps after the hold repair's legalization (-32.1 ps of setup at
+# the stage's end), and in run R6 a net of 8 loads reached 410.9 ps of slew. The stage therefore repairs
+# slew once more on the last routes (trial T14 on R7's database: 293.9 to 253.7 ps at worst), and then setup
+# by threshold swaps alone, which keep each cell's outline and pins and so need no new route (trial T15:
+# -32.1 to +8.3 ps with 2 swaps, hold unchanged). Both trials are in runs/t14_grt_final_repair.rst.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+hold_clock_cells FIRM
+detailed_placement
+hold_clock_cells PLACED
+global_route -end_incremental -congestion_report_file $reports/7_congestion_slew.rpt
+estimate_parasitics -global_routing
+reference_ports
+global_route -start_incremental
+repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap
+global_route -end_incremental -congestion_report_file $reports/7_congestion_swaps.rpt
+
 # REPORTS
 estimate_parasitics -global_routing
 set report [open $reports/7_grt.txt w]
