@@ -350,6 +350,26 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - worst clock pin 86.7 to 53.7 ps estimated; worst data load 341.8 ps estimated
      - 43,976 cells
      - :doc:`t13_clock_leaf`
+   * - R7 release run, ``make signoff`` in one start, new machine
+     - 44a6329, flow of d284b14
+     - both revisions: SIGNOFF FAIL on one item each, a pending data-slew row under which nothing failed (removed in ab55845); every design check passed but the die area (listed); change order 1: held route in three rounds, 0 markers, 14 cells, scan 527 cycles, frozen check 0 changes
+     - +10.0 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass; clock slew 52.1 ps, data slew 315.8 ps
+     - 43,877 cells
+     - :doc:`r7_release`
+   * - T14 and T15 repair after the global-route stage's last incremental route, on R7's databases
+     - 44a6329, flow of d284b14
+     - global-route stage only
+     - -32.1 to +8.3 (estimated)
+     -
+     - +14.2 (estimated, unchanged)
+     -
+     - worst data load 293.9 to 253.7 ps estimated
+     - 43,886 cells (T14)
+     - :doc:`t14_grt_final_repair`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
