@@ -370,6 +370,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - worst data load 293.9 to 253.7 ps estimated
      - 43,886 cells (T14)
      - :doc:`t14_grt_final_repair`
+   * - R8 ``make signoff`` of ab55845, killed by memory in detailed route, restarted from its saved stages
+     - 44a6329, flow of ab55845
+     - ECO stage (3 threshold swaps on the routed wires); no sign-off
+     - +8.2 (estimated, global route); +16.1 (flow, routed, after swaps)
+     - 0
+     - +2.6 (flow, routed, FF)
+     - 0
+     - 0 router violations
+     - 44,011 cells
+     - :doc:`r7_release`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18

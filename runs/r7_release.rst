@@ -129,7 +129,12 @@ R8 is ``make signoff`` at the same settings from a clean clone of ab55845, start
 sign-off runs. Its detailed route was stopped by the kernel's out-of-memory handler at 21:30, while R7's
 changed revision was in sign-off (R8 ran with the higher kill priority). Its global-route stage had ended
 at +8.2 ps of setup at SS and +13.8 ps of hold at FF, estimated, with 44,011 cells (R7: -32.1 and +14.2 ps).
-It was started again at 22:01 from its own saved stages (the route onward), so it is not a release run.
+It was started again at 22:01 from its own saved stages (the route onward), so it is not a release run. The
+restart's detailed route took 81 min with 0 router violations (44,011 cells). Its ECO stage's first start
+read -11.4 ps of setup at SS and +2.6 ps of hold at FF on the routed wires, and 3 threshold swaps made on the
+routed wires brought setup to +16.1 ps; the flow's view of the worst load slew on nets of 8 loads or more
+was 282.9 ps (R7: 295.7 ps) and of the worst clock pin 57.1 ps at SS. The session ended during its GDS
+stage, so R8 has no sign-off figures.
 
 Causes and what changed after R7
 --------------------------------

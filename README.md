@@ -33,7 +33,7 @@ global-route stage's last incremental route: a slew repair and threshold swaps f
 on R7's databases, runs/t14_grt_final_repair.rst: worst data load 293.9 to 253.7 ps, setup -32.1 to +8.3 ps
 estimated). No whole run of ab55845 has ended: run R8 of it reached +8.2 ps setup and +13.8 ps hold at
 global route, and its detailed route was stopped by the out-of-memory handler while R7's sign-off ran beside
-it; its restart from the saved stages is not a release run. The release run of both revisions is the next
+it; its restart from the saved stages (not a release run) routed with 0 violations and reached +16.1 ps of setup at SS after 3 threshold swaps on the routed wires and +2.6 ps of hold at FF in the flow's view, and had no sign-off run before the session ended. The release run of both revisions is the next
 step. The figures below and the table are R7's (commit d284b14) unless a line names another run.
 
 - Closed in R7, both revisions: setup at SS, TT and FF in both modes, hold (+3.2 ps at FF), port-register
