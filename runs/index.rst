@@ -380,7 +380,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router violations
      - 44,011 cells
      - :doc:`r7_release`
-
+   * - R9 release run, ``make signoff`` of bc4fb38 in one start, alone on the machine
+     - 44a6329, flow of bc4fb38
+     - base: SIGNOFF FAIL on the data slew of one net of two pins (344.9 ps at SS); every other check passed, die area open and listed; the changed revision's branch stopped in its ECO stage
+     - +14.1 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass; clock slew 50.3 ps, port skew 44.5 ps
+     - 43,863 cells
+     - :doc:`r9_release`
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
 of 20 caught), ``make ci-flow`` printed "CI PASS: constraints, endpoints, macros, supplies and 51 clock
@@ -411,7 +420,7 @@ select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_sele
 +0.1 ps, and the placed design reads +3.6 ps at SS with ideal clocks (TNS 0) in both the flow and ``func``
 views. The floorplan check passes on it. Later stages were not run on it.
 
-``layout.png`` is run R5's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
+``layout.png`` is run R9's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
 layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no layout in the
 kit, so they show as their pin and grid shapes only. ``make picture`` draws
 the placed database by unit instead (``flow/picture.tcl`` and ``flow/picture.py``).

@@ -7,7 +7,7 @@ decodes each metadata word into segment requests, picks up to four of them a cyc
 and writes the gathered 512-bit row into eight operand register files that the tensor core reads from the
 south, five edges after issue. It is one flat level, `ogu`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Final layout of the base revision, run R7](runs/layout.png)
+![Final layout of the base revision, run R9](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, protocols and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the plan reviews in
