@@ -24,6 +24,20 @@ proc hold_clock_cells {status} {
   }
 }
 
+# A clock sink that repair has upsized stays where it was while it is held, and can overlap a neighbour (trial
+# T17: one scan flop over a tap cell, which stopped the routing stage's fill check). Such a cell is legalized
+# once the hold is off.
+proc legalize_around_clock_cells {} {
+  hold_clock_cells FIRM
+  detailed_placement
+  hold_clock_cells PLACED
+  if {[catch {check_placement -verbose}]} {
+    puts "GRT: cells held on clock nets overlap after legalization; legalizing again without the hold"
+    detailed_placement
+    check_placement -verbose
+  }
+}
+
 # GLOBAL ROUTE
 pin_access
 # The layer table goes to a report of its own; the router writes the overflow markers only where there are some
@@ -42,9 +56,7 @@ puts [format "GRT: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold W
 # longer than global routing estimates
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-hold_clock_cells FIRM
-detailed_placement
-hold_clock_cells PLACED
+legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -53,9 +65,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 8 -repair_tns 100
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
-hold_clock_cells FIRM
-detailed_placement
-hold_clock_cells PLACED
+legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
 # SLEW AND SETUP ON THE LAST ROUTES
@@ -65,12 +75,13 @@ global_route -end_incremental -congestion_report_file $reports/7_congestion_repa
 # slew once more on the last routes (trial T14 on R7's database: 293.9 to 253.7 ps at worst), and then setup
 # by threshold swaps alone, which keep each cell's outline and pins and so need no new route (trial T15:
 # -32.1 to +8.3 ps with 2 swaps, hold unchanged). Both trials are in runs/t14_grt_final_repair.rst.
+# The slew margin is 30%: in run R9 a 69 um net of two pins driven by an AO21x1 read 247 ps on global route
+# and 345 ps extracted (21.1 fF of wire against 15.3 fF estimated), and one net in ten over 20 um long came
+# out 20 to 28% above its global-route wire load.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
-hold_clock_cells FIRM
-detailed_placement
-hold_clock_cells PLACED
+legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $reports/7_congestion_slew.rpt
 estimate_parasitics -global_routing
 reference_ports

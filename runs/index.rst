@@ -390,6 +390,26 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router markers; DRC and LVS pass; clock slew 50.3 ps, port skew 44.5 ps
      - 43,863 cells
      - :doc:`r9_release`
+   * - T16 global route of R9's clock-tree database, hold margin 20 ps and slew margin 30%
+     - 44a6329, flow of bc4fb38 with the two margins
+     - global-route stage (stopped at the start of detailed route)
+     - +8.0 (estimated)
+     - 0
+     - +12.1 (estimated, FF)
+     - 0
+     - 4,219 hold buffers against R9's 1,761
+     - 46,353 cells
+     - :doc:`t16_grt_margins`
+   * - T17 R9's clock-tree database through global and detailed route, slew margin 30% alone
+     - 44a6329, flow of bc4fb38 with the slew margin
+     - detailed route (0 violations); stopped in the fill check on one flop over a tap cell, left by the global-route stage
+     - +8.0 (estimated)
+     - 0
+     - +11.7 (estimated, FF)
+     - 0
+     - 0 router violations; R9's slow net upsized at global route
+     - 43,897 cells
+     - :doc:`t16_grt_margins`
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
 of 20 caught), ``make ci-flow`` printed "CI PASS: constraints, endpoints, macros, supplies and 51 clock
