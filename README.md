@@ -17,69 +17,79 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. Release 1.0 has not been made.
 
-The latest whole run is release run R7 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
-d284b14, in one start, runs/r7_release.rst; 4 h 28 min for both revisions on a machine shared with trials).
-Both revisions ended in **SIGNOFF FAIL** on one item each: the pending row for data slew, kept since run R2,
-under which nothing failed any more (sign-off fails a pending row that covers no miss). Every check of the
-design itself passed in both revisions except the die-area goal, which is open and listed. So R7 is not
-release 1.0, but it is the first run in which nothing but the listed die area misses: setup +10.0 ps at SS,
-hold +3.2 ps at FF (above run F3's +2.8), data slew 315.8 ps against 320, clock-pin slew 52.1 ps against 60
-(R6's chained scheduler leaf is fixed by holding clock cells in the global-route stage's legalization),
-port-register skew 44.5 ps against 45.5. In the changed revision the held route ended after three rounds
-with no marker, 14 cells changed, the frozen check found no change and the scan shift ran 527 cycles.
+The latest whole run is release run R9 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
+bc4fb38, in one start, alone on the machine, runs/r9_release.rst). The base revision ended in **SIGNOFF
+FAIL** on one check: two pins of one net over the library's slew limit at SS (344.9 ps against 320 ps). The
+net has two pins and runs 69 um on M6 from an `AO21x1`, and its extracted wire load came out 38% above
+the global-route estimate that the stage's last slew repair judged. Every other check passed, and the
+die-area goal is open and listed: setup +14.1 ps at SS, hold +0.7 ps at FF, port-register skew 44.5 ps
+against 45.5, clock-pin slew 50.3 ps against 60, IR drop 1.96%, DRC, LVS, bench, coverage and mutants. The
+changed revision's branch was stopped in its ECO stage to free the machine for trial T17, so the latest run
+of change order 1 is R7's (runs/r7_release.rst: every design check passed but the listed die area, held
+route in three rounds with no marker, 14 cells changed, frozen check clean).
 
-Main (ab55845) removes the two data-slew rows from `signoff/pending` and adds two steps after the
-global-route stage's last incremental route: a slew repair and threshold swaps for setup (trials T14 and T15
-on R7's databases, runs/t14_grt_final_repair.rst: worst data load 293.9 to 253.7 ps, setup -32.1 to +8.3 ps
-estimated). No whole run of ab55845 has ended: run R8 of it reached +8.2 ps setup and +13.8 ps hold at
-global route, and its detailed route was stopped by the out-of-memory handler while R7's sign-off ran beside
-it; its restart from the saved stages (not a release run) routed with 0 violations and reached +16.1 ps of setup at SS after 3 threshold swaps on the routed wires and +2.6 ps of hold at FF in the flow's view, and had no sign-off run before the session ended. The release run of both revisions is the next
-step. The figures below and the table are R7's (commit d284b14) unless a line names another run.
+Main (946ff41) changes the global-route stage after R9. Its last slew repair works to a 30% margin instead
+of 20%, since the extracted wire load of about one long net in ten comes out 20 to 28% above the global-route
+estimate (trial T17 on R9's clock-tree database upsized R9's slow driver and routed with 0 violations). After
+each legalization that holds the clock cells, the stage checks placement and legalizes again without the
+hold, since T17's routing stage stopped in its fill check on a resized scan flop that the hold had left over
+a tap cell (runs/t16_grt_margins.rst). Neither change has been through a whole run or a sign-off. The release
+run of both revisions is the next step, and it should run alone on the machine, since a detailed route
+beside a sign-off run exceeds its 47 GB.
 
-- Closed in R7, both revisions: setup at SS, TT and FF in both modes, hold (+3.2 ps at FF), port-register
-  skew, clock-pin slew, data slew and load, router markers (none after detailed route, none after the change
-  order's held route), global route without overflow, DRC, LVS and routing, static IR drop, power, the
-  bench, coverage, mutants, equivalence, gate-level simulation, the record, the frozen check of the change
-  order, and the own checks (SLVT share, macro-channel usage, scan shift through 16 chains, four-state run,
-  reset fan-out, the 300-cell check), with utilization open.
-- Data slew: met in R7 at 315.8 ps, a margin of 4.2 ps. In R2, R4, R5 and R6 one net of placement repair
-  missed (up to 366.3 ps), each time a different one, and those nets were listed. The global-route stage now
-  repairs slew on its last routes (ab55845), which has not yet been through a whole run.
+The figures below and the table are R9's base revision (commit bc4fb38) and R7's changed revision (commit
+d284b14) unless a line names another run.
+
+- Closed in R9 (base) and R7 (changed revision): setup at SS, TT and FF in both modes, hold, port-register
+  skew, clock-pin slew, load, router markers (none after detailed route, none after the change order's held
+  route), global route without overflow, DRC, LVS and routing, static IR drop, power, the bench, coverage,
+  mutants, equivalence, gate-level simulation, the record, the frozen check of the change order, and the own
+  checks (SLVT share, macro-channel usage, scan shift through 16 chains, four-state run, reset fan-out, the
+  300-cell check), with utilization open.
+- Data slew: missed in R9 (344.9 ps), met in R7 (315.8 ps). Of the seven whole runs since R2, six have had
+  one net over the limit, each time a different one; global-route estimates miss the routed load of about
+  one long net in ten by 20 to 28%, and of a few by more. R9's miss has no row in `signoff/pending`, since
+  main's change is aimed at it and sign-off fails a pending row under which nothing fails (run R7).
+- Hold margin: R9 met hold at +0.7 ps at FF, below run F3's +2.8 ps. A global-route hold margin of 20 ps
+  instead of 15 (trial T16) took 2,458 more hold buffers and still ended lower at the estimate, so it was
+  not kept.
 - Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). A 4:1 die of 27,900 um2 is at most 83.5 um
   tall and an upright staging bank stands 84 um; turned, the banks have no access point on any of their 1,068
   pins (trial T1, runs/t1_turned_banks.rst). That is one attempt of the three that a miss needs; the other
   ways we know of change the memories that the requirements fix, and were not run.
-- Utilization stays below 48% for the same reason (43.07% placed, 45.65% final in R7).
-- Hold at its cause: the hold buffers (7,920, 577 um2, counted on R4's databases) were not yet reduced; R7's
-  clock-tree stage added 7,073 cells and its global-route stage 1,792, most of them hold buffers.
+- Utilization stays below 48% for the same reason (43.07% placed, 45.66% final in R9).
+- Hold at its cause: the planned macro clock advance (run F5) took the hold buffers from 10,584 (F3) to
+  7,810 (R1); R9's clock-tree stage added 7,073 cells and its global-route stage 1,778, most of them hold
+  buffers. The worst hold path in R9 is a staging-bank write whose launch register sits on a gated subtree
+  47 ps ahead of the bank's clock at FF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off runs of R7 at d284b14 |
+| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off run of R9 at bc4fb38; changed revision R7 at d284b14 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, same runs |
 | Write priority, changed revision | a waiting tile beat lands within 5 cycles | longest wait 4 cycles (240 beats with the window full) | `test=write_priority,revision=change1`, R7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 (survivor 19, unreachable); the bench proper alone 28 of 30 and 19 of 20 | sign-off runs of R7 |
-| Coverage | 90% of lines and branches | 100% and 100% | R7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 (survivor 19, unreachable); the bench proper alone 28 of 30 and 19 of 20 | R9; the bench alone in R7 |
+| Coverage | 90% of lines and branches | 100% and 100% | R9 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,707 synthesized; 35,012 placed; the clock-tree stage adds 7,073 and global route 1,792 (1,785 hold buffers), 43,877 in all, unchanged by detailed route and the ECO stage; the changed revision 43,887 (33,861 synthesized) | R7 at d284b14 |
-| Setup at 909 ps | 0 ps or better | +10.0 ps at SS, +182.0 at TT, +254.1 at FF in `func`; shift +5.46 ns at SS; changed revision +9.7 ps at SS | sign-off runs of R7 |
-| Hold | 0 ps or better | +3.2 ps at FF, +9.9 at TT, +14.2 at SS; changed revision +3.2 ps at FF | sign-off runs of R7 |
-| Port-register skew | 45.5 ps (5% of the period) | 44.5 ps at SS, 34.0 at TT, 28.2 at FF; changed revision 44.1 ps at SS | sign-off runs of R7 |
-| Clock-pin slew at TT | 60 ps | 52.1 ps, both revisions (R6: 83.06 ps, failed) | sign-off runs of R7 |
-| Data slew | 320 ps (library) | 315.8 ps at SS, 282.9 at TT, 295.7 at FF, both revisions | sign-off runs of R7 |
-| Utilization | 48% | 40.36% synthesized, 43.07% placed, 45.65% final, open | R7 |
-| Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | R7; trial T1 |
+| Cells | about 50,000 (estimate) | 33,707 synthesized; 35,012 placed; the clock-tree stage adds 7,073 and global route 1,778 (1,761 hold buffers), 43,863 in all, unchanged by detailed route and the ECO stage; the changed revision 43,887 in R7 (33,861 synthesized) | R9 at bc4fb38; R7 |
+| Setup at 909 ps | 0 ps or better | +14.1 ps at SS, +183.0 at TT, +253.7 at FF in `func`; shift +5.46 ns at SS; changed revision +9.7 ps at SS (R7) | sign-off run of R9 |
+| Hold | 0 ps or better | +0.7 ps at FF, +9.1 at TT, +12.8 at SS (R7: +3.2 at FF); changed revision +3.2 ps at FF (R7) | sign-off run of R9 |
+| Port-register skew | 45.5 ps (5% of the period) | 44.5 ps at SS, 33.9 at TT, 28.1 at FF; changed revision 44.1 ps at SS (R7) | sign-off run of R9 |
+| Clock-pin slew at TT | 60 ps | 50.3 ps; changed revision 52.1 ps (R7) | sign-off run of R9 |
+| Data slew | 320 ps (library) | **344.9 ps at SS, failed** (one net of two pins, `_25059_`), 258.6 at TT, 269.6 at FF; R7: 315.8 ps at SS, passed, both revisions | sign-off run of R9 |
+| Utilization | 48% | 40.36% synthesized, 43.07% placed, 45.66% final, open | R9 |
+| Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | R9; trial T1 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
-| SLVT share | 25% at most | 1.00% (439 of 43,877 cells) | `make checks` in R7 |
-| Scan chains | 16 | 16, shift simulation passes through all (524 cycles; changed revision 527) | `make checks` in R7 |
-| Global-route overflow, channel usage | none, 85% at most | none; channel usage 73.0% at most | `make checks` in R7 |
-| Power | about 60 mW (budget) | 52.8 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW | sign-off runs of R7 |
-| Static IR drop | 3% per rail | 1.96% at worst | sign-off runs of R7 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass, both revisions | sign-off runs of R7 |
-| Router markers | none | none after detailed route; none after the change order's held route (three rounds) | R7 |
+| SLVT share | 25% at most | 1.01% (444 of 43,863 cells) | `make checks` in R9 |
+| Scan chains | 16 | 16, shift simulation passes through all (524 cycles; changed revision 527 in R7) | `make checks` in R9 |
+| Global-route overflow, channel usage | none, 85% at most | none; channel usage 73.8% at most | `make checks` in R9 |
+| Power | about 60 mW (budget) | 52.9 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW (R7) | sign-off run of R9 |
+| Static IR drop | 3% per rail | 1.96% at worst | sign-off run of R9 |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off runs of R9 and R7 |
+| Router markers | none | none after detailed route; none after the change order's held route (three rounds, R7) | R9; R7 |
 | Cells changed by change order 1 | 300 at most | 14 | `make signoff-change1` in R7 |
-| Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails only on the stale data-slew pending row (removed in ab55845); die area open and listed | R7 at d284b14 |
-| Whole sign-off, change order 1 | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; electrical fails only on the stale data-slew pending row (removed in ab55845); die area open and listed | R7 at d284b14 |
+| Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on the data slew of one net; die area open and listed | R9 at bc4fb38 |
+| Whole sign-off, change order 1 | SIGNOFF PASS | not run in R9 (stopped in its ECO stage); R7: SIGNOFF FAIL only on a stale pending row, die area open and listed | R7 at d284b14 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
@@ -114,7 +124,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make change1-rtl`, `make change1-synth` | change order 1: the patch of `eco/` applied to a copy of the RTL in `build/change1/rtl`, and its synthesis | about 3 min |
 | `make eco-change1`, `make gds-change1`, `make handoff-change1` | change order 1 as an ECO on the base's final database (`flow/eco_change1.tcl`): its nets routed with every other net held, with rule-check rounds (`flow/route_held.sh`), then its GDS and its views in `build/change1/views` | about 45 min on 3 threads beside other runs (trial T7: three route rounds of 11, 11 and 5 min), against 59 min for three unfinished iterations of the whole-block route on 12 threads in run R4 |
 | `make signoff-change1` | `signoff run signoff/ogu_change1.toml`, the 300-cell check and the scan shift simulation of the changed revision | |
-| `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has (a sign-off run reached 40 GB in run R4); it fails when either fails | 4 h 28 min for both revisions from a clean checkout on 12 threads with `SIGNOFF_THREADS=10` (run R7, on a machine shared with trials: the base 2 h 52 min, 51 min of it the sign-off run; change order 1 1 h 36 min, 60 min of it the sign-off run). A detailed route beside a sign-off run exceeded the machine's 47 GB (run R8) |
+| `make signoff` | everything to GDS and the hand-off views for both revisions, the whole `signoff run` of each and the own checks; the base's branch runs first, then the changed revision's, since together they need more memory than the machine has (a sign-off run reached 40 GB in run R4); it fails when either fails | 4 h 28 min for both revisions from a clean checkout on 12 threads with `SIGNOFF_THREADS=10` (run R7, on a machine shared with trials: the base 2 h 52 min, 51 min of it the sign-off run; change order 1 1 h 36 min, 60 min of it the sign-off run). Run R9's base took 2 h 52 min alone on the machine, 42 min of it the sign-off run. A detailed route beside a sign-off run exceeded the machine's 47 GB (run R8) |
 
 `.ci/run` runs `make test` beside `make ci-flow`, `make check-floorplan`, `make reset-fanout` and
 `make early`. Stages rerun when the content of their inputs changes. `THREADS` sets the thread count of every
