@@ -410,6 +410,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router violations; R9's slow net upsized at global route
      - 43,897 cells
      - :doc:`t16_grt_margins`
+   * - T18 upright staging banks across the full core height, die 331.152 x 84.240 um (3.93:1)
+     - 44a6329, flow of 79eff3e with the trial's floorplan
+     - global route of the placed database (no clock tree)
+     - -23.0 (global route, scan enable at 0)
+     - -887
+     -
+     - 0
+     -
+     - 27,896 um2 die; 48.4% placed utilization
+     - :doc:`t18_upright_margin`
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
 of 20 caught), ``make ci-flow`` printed "CI PASS: constraints, endpoints, macros, supplies and 51 clock
