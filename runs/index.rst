@@ -420,6 +420,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      -
      - 27,896 um2 die; 48.4% placed utilization
      - :doc:`t18_upright_margin`
+   * - R10 release run, ``make signoff`` of 79eff3e in one start (changed revision stopped in its sign-off)
+     - 44a6329, flow of 79eff3e
+     - whole sign-off of the base: FAIL on routing, drc, clocks and electrical after a held ECO route that did not converge
+     - +11.3
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 27 (corner spacing, held-route area)
+     - 44,028 cells
+     - :doc:`r10_release`
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
 of 20 caught), ``make ci-flow`` printed "CI PASS: constraints, endpoints, macros, supplies and 51 clock

@@ -17,26 +17,24 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. Release 1.0 has not been made.
 
-The latest whole run is release run R9 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
-bc4fb38, in one start, alone on the machine, runs/r9_release.rst). The base revision ended in **SIGNOFF
-FAIL** on one check: two pins of one net over the library's slew limit at SS (344.9 ps against 320 ps). The
-net has two pins and runs 69 um on M6 from an `AO21x1`, and its extracted wire load came out 38% above
-the global-route estimate that the stage's last slew repair judged. Every other check passed, and the
-die-area goal is open and listed: setup +14.1 ps at SS, hold +0.7 ps at FF, port-register skew 44.5 ps
-against 45.5, clock-pin slew 50.3 ps against 60, IR drop 1.96%, DRC, LVS, bench, coverage and mutants. The
-changed revision's branch was stopped in its ECO stage to free the machine for trial T17, so the latest run
-of change order 1 is R7's (runs/r7_release.rst: every design check passed but the listed die area, held
-route in three rounds with no marker, 14 cells changed, frozen check clean).
+The latest whole run is release run R10 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
+79eff3e, in one start, runs/r10_release.rst). Its base revision ended in **SIGNOFF FAIL** on routing, DRC,
+port-register skew and data slew. Global route left hold at -2.4 ps at FF (R9: +14.2 ps from the same
+clock-tree database), the routed block read -4.7 ps, and the ECO stage added 9 hold buffers and routed them
+with the other nets held. That route's clean-up rounds did not converge (26 markers after the first, 68
+after the fifth, 240 nets released, among them eight clock nets), and sign-off found 68 corner-spacing
+markers and 27 DRC errors (M2.S.6, M3.S.6) in that area, port-register skew of 52.4 ps at SS against 45.5,
+and three pins at 326.4 ps against the 320 ps slew limit. Setup (+11.3 ps at SS), hold (+2.9 ps at FF),
+LVS, IR drop, power, the bench, coverage and mutants passed. The changed revision's branch was stopped in
+its sign-off run to leave time to record the run. The global-route change of 946ff41 did what it was for
+(the held-flop overlap was legalized and the routing stage's fill check passed), but it has not cured the
+data slew.
 
-Main (946ff41) changes the global-route stage after R9. Its last slew repair works to a 30% margin instead
-of 20%, since the extracted wire load of about one long net in ten comes out 20 to 28% above the global-route
-estimate (trial T17 on R9's clock-tree database upsized R9's slow driver and routed with 0 violations). After
-each legalization that holds the clock cells, the stage checks placement and legalizes again without the
-hold, since T17's routing stage stopped in its fill check on a resized scan flop that the hold had left over
-a tap cell (runs/t16_grt_margins.rst). Neither change has been through a whole run or a sign-off. The release
-run of both revisions is the next step, and it should run alone on the machine, since a detailed route
-beside a sign-off run exceeds its 47 GB.
+The next step is the ECO stage's route: a held route that does not converge must stop the stage or give way
+to an incremental route of the whole block, and global route must keep its hold margin to the end of the
+stage, so that the routed block needs no hold repair.
 
+The best base run is still R9 (bc4fb38, runs/r9_release.rst), which failed only on the slew of one net.
 The figures below and the table are R9's base revision (commit bc4fb38) and R7's changed revision (commit
 d284b14) unless a line names another run.
 
@@ -46,17 +44,20 @@ d284b14) unless a line names another run.
   mutants, equivalence, gate-level simulation, the record, the frozen check of the change order, and the own
   checks (SLVT share, macro-channel usage, scan shift through 16 chains, four-state run, reset fan-out, the
   300-cell check), with utilization open.
-- Data slew: missed in R9 (344.9 ps), met in R7 (315.8 ps). Of the seven whole runs since R2, six have had
-  one net over the limit, each time a different one; global-route estimates miss the routed load of about
-  one long net in ten by 20 to 28%, and of a few by more. R9's miss has no row in `signoff/pending`, since
-  main's change is aimed at it and sign-off fails a pending row under which nothing fails (run R7).
+- Data slew: missed in R10 (326.4 ps) and R9 (344.9 ps), met in R7 (315.8 ps). Of the eight whole runs
+  since R2, seven have had one net over the limit, each time a different one; global-route estimates miss
+  the routed load of about one long net in ten by 20 to 28%, and of a few by more. The miss, and R10's
+  routing, DRC and port-skew misses, are listed in `signoff/pending` with R10's figures.
 - Hold margin: R9 met hold at +0.7 ps at FF, below run F3's +2.8 ps. A global-route hold margin of 20 ps
   instead of 15 (trial T16) took 2,458 more hold buffers and still ended lower at the estimate, so it was
   not kept.
 - Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). A 4:1 die of 27,900 um2 is at most 83.5 um
   tall and an upright staging bank stands 84 um; turned, the banks have no access point on any of their 1,068
-  pins (trial T1, runs/t1_turned_banks.rst). That is one attempt of the three that a miss needs; the other
-  ways we know of change the memories that the requirements fix, and were not run.
+  pins (trial T1, runs/t1_turned_banks.rst). Upright banks across the full core height fit a 27,896 um2 die
+  that places and routes globally without overflow, but only at 3.93:1 (trial T18,
+  runs/t18_upright_margin.rst), so the area goal and the 4:1 outline exclude each other with this memory.
+  T18 was not adopted. A third way, two 256x64 halves per bank, changes the memories that the requirements
+  fix, and was not run.
 - Utilization stays below 48% for the same reason (43.07% placed, 45.66% final in R9).
 - Hold at its cause: the planned macro clock advance (run F5) took the hold buffers from 10,584 (F3) to
   7,810 (R1); R9's clock-tree stage added 7,073 cells and its global-route stage 1,778, most of them hold
@@ -89,7 +90,8 @@ d284b14) unless a line names another run.
 | Router markers | none | none after detailed route; none after the change order's held route (three rounds, R7) | R9; R7 |
 | Cells changed by change order 1 | 300 at most | 14 | `make signoff-change1` in R7 |
 | Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on the data slew of one net; die area open and listed | R9 at bc4fb38 |
-| Whole sign-off, change order 1 | SIGNOFF PASS | not run in R9 (stopped in its ECO stage); R7: SIGNOFF FAIL only on a stale pending row, die area open and listed | R7 at d284b14 |
+| Whole sign-off, base, latest run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, DRC, port skew (52.4 ps) and data slew (326.4 ps) fail after a held ECO route that did not converge | R10 at 79eff3e |
+| Whole sign-off, change order 1 | SIGNOFF PASS | stopped in its sign-off run in R10; not run in R9 (stopped in its ECO stage); R7: SIGNOFF FAIL only on a stale pending row, die area open and listed | R7 at d284b14 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
