@@ -1,7 +1,6 @@
 # MODE
-# Shift holds the scan enable high, so every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift holds the test mode high
+# Shift holds the test mode high. The scan enable stays free, so that its paths into every scan flop and
+# every clock gate's test enable are timed at the shift period, along with the capture paths.
 set_case_analysis 1 [get_ports test_mode]
 
 # CLOCKS
@@ -46,7 +45,8 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $port_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# Both test inputs are held by case analysis, so their delays only keep the port list complete
+# SCAN ENABLE
+# test_mode is held by case analysis, so its delays only keep the port list complete
 set_input_delay {*}$core_clock -max $port_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 

@@ -91,9 +91,9 @@ bench, which the mutant check first runs unmutated. Section Mutants gives the mu
        synchronous reset stays high until the next edge, so the beat is accepted and then dropped. The AXI
        readies fail the same way.
      - wrong mechanism
-     - Every ready and valid output toward a neighbour is ANDed with its domain's raw reset input, and the
-       reset ports are bounded to one core period. Inside the block only the synchronized resets are used
-       (finding S2).
+     - Every ready and valid output toward a neighbour is ANDed with its domain's raw reset input and with
+       its timed reset, and the reset ports are bounded to one core period. Inside the block only the
+       synchronized resets are used (finding S2).
      - ``test=core_reset`` and ``test=axi_reset`` assert each reset at several points within a cycle with
        valid held high. No handshake may complete afterwards.
      - passed (``test=core_reset``, ``test=axi_reset``)

@@ -53,7 +53,8 @@ either at any time and release it at any time. The block samples each through it
 clock, for assertion and release, so the domain that keeps running never sees the other's reset change
 between edges. The outputs that complete a handshake are also gated by the raw reset and fall within one core
 period (909 ps) of the reset port falling. A transfer that completes in that time belongs to the traffic that
-the reset discards, so the obligations below cover it. A reset must stay low for at least two edges of its
+the reset discards, so the obligations below cover it. The timed reset gates them as well, so they stay low
+until the domain's first cycle after the reset. A reset must stay low for at least two edges of its
 domain's clock.
 
 After a core reset (``rst_n``):

@@ -223,7 +223,7 @@ Ports
 
 Every output toward a neighbour that completes a handshake (``smem_tile_ready``, ``smem_meta_ready``,
 ``tc_issue_valid``, ``tc_online`` and the AXI ready and valid outputs) is a register ANDed with its domain's
-reset, so it falls as soon as the reset is asserted.
+raw and timed resets, so it falls as soon as the reset is asserted.
 
 Tile link
 ---------
@@ -241,8 +241,9 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   previous tile's gathers are done. Requests whose metadata has not arrived yet count as left to issue, so
   the previous tile's last metadata word must arrive before the next tile can start.
 - A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
-  then *r* + 1. The count returns to zero when row 0 of the next tile is written, which cannot happen
-  before the previous tile has been handed over.
+  then *r* + 1, or 256 for the tile's last row (``TILE_ROWS`` - 1), so that once the tile is complete a
+  request with a coordinate at or above ``TILE_ROWS`` also enters the window. The count returns to zero
+  when row 0 of the next tile is written, which cannot happen before the previous tile has been handed over.
 
 Metadata link
 -------------
@@ -539,8 +540,10 @@ Resets
 on its own clock, for assertion as well as release, so a domain enters and leaves reset at an edge of its own
 clock, two edges after its reset input changes. Inside the block only these timed resets are used.
 
-Each handshake output toward a neighbour is also ANDed with the raw reset input of its domain, so that it
-falls within one core period of the reset port falling, without waiting for an edge. These are
+Each handshake output toward a neighbour is also ANDed with the raw reset input of its domain and with the
+domain's timed reset. The raw input makes it fall within one core period of the reset port falling, without
+waiting for an edge. The timed reset keeps it low until the registers behind it have taken their reset,
+because after a reset of two edges the input rises before the edge that clears them. These are
 ``smem_tile_ready``, ``smem_meta_ready``, ``tc_issue_valid`` and ``tc_online`` for the core reset, and
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` for the AXI
 reset. In the two edges between the reset input falling and the timed reset, the domain can take a transfer

@@ -225,7 +225,9 @@ domain that keeps running could then act on a half-reset transfer (Cottonwood-OG
 Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 
 Every ready and valid output toward a neighbour is ANDed with its domain's raw reset input as well, so it
-falls when the reset is asserted, without waiting for an edge (design review, finding R7). Internal logic
+falls when the reset is asserted, without waiting for an edge (design review, finding R7). It is also ANDed
+with the timed reset, because after a reset of two edges the raw input rises before the edge that clears
+the registers behind the output. Internal logic
 reads the registered value, never the gated port. The AXI readies are also held low by the core's timed
 reset, which crosses to the ``axi_clk`` flops as an ordinary path between the related clocks, and a write
 accepted before a core reset waits in the AXI domain until the core leaves reset.
@@ -256,13 +258,15 @@ Modes and scan
      - 909 and 1818 ps
      - Cottonwood-OGU integration notes, section Port timing
    * - ``shift``
-     - 1
+     - timed
      - 1
      - 10 ns each
      - every port 40% of the period each way
 
-Each mode holds ``scan_en`` and ``test_mode`` by case analysis, and ``shift`` also holds ``rst_n`` and
-``axi_rst_n`` high, since the reset synchronizers are not on a chain.
+``func`` holds ``scan_en`` and ``test_mode`` at 0 by case analysis. ``shift`` holds ``test_mode`` at 1 and
+leaves ``scan_en`` free, so its paths into every scan flop and every clock gate's test enable are timed, with
+the capture paths, at the shift period. ``shift`` also holds ``rst_n`` and ``axi_rst_n`` high, since the reset
+synchronizers are not on a chain.
 
 - Synthesis maps every flop to ``DFFHQN``, and the flow swaps each one for the ``SDFH`` scan flop of the same
   drive and threshold. Both have only a ``QN`` output, so the data inverts at every stage of a chain.

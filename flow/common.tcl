@@ -58,10 +58,10 @@ proc reference_ports {} {
 }
 
 # SCAN ENABLE IN REPAIR
-# scan_en is held at 0 in func and changes only in shift, whose 10 ns period the shift constraints time at
-# sign-off. The flow SDC leaves it free so that shift paths get hold repair, but its setup at 909 ps would
-# have the repair stages spend buffers on 6,000 scan-enable pins that no mode times at that period. Setup
-# from scan_en is therefore left out of the repair after the clock tree.
+# scan_en is held at 0 in func, and the shift mode times it with 4,000 ps of its 10 ns period. The flow SDC
+# leaves it free so that shift paths get hold repair, but its setup at 909 ps would have the repair stages
+# spend buffers on 6,000 scan-enable pins that no mode times at that period. Setup from scan_en is therefore
+# left out of the repair after the clock tree.
 proc shift_enable_setup_free {} {
   set_false_path -setup -from [get_ports scan_en]
 }

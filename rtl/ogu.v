@@ -310,11 +310,12 @@ module ogu #(
   );
 
   // PORT GATING
-  // The raw reset drops these at once, and the logic inside reads the registered values alone
-  assign smem_tile_ready = tile_ready & rst_n;
-  assign smem_meta_ready = meta_ready & rst_n;
-  assign tc_issue_valid = issue_valid & rst_n;
-  assign tc_online = online & rst_n;
+  // The raw reset drops these at once. The timed reset keeps them low until the registers behind them are
+  // cleared, because a reset of two edges rises before that edge. The logic inside reads the registers alone.
+  assign smem_tile_ready = tile_ready & rst_n & core_rst_n;
+  assign smem_meta_ready = meta_ready & rst_n & core_rst_n;
+  assign tc_issue_valid = issue_valid & rst_n & core_rst_n;
+  assign tc_online = online & rst_n & core_rst_n;
 
   // Scan chains are stitched by the flow
   assign scan_out = 16'h0000;

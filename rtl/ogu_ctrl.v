@@ -171,13 +171,14 @@ module ogu_ctrl (
 
   // AXI OUTPUTS
   // The core's timed reset reaches the readies through their registers, a single-cycle path from clk to
-  // axi_clk, so they fall and rise at the first axi_clk edge after it changes. Only the raw AXI reset
-  // gates the ports directly.
-  assign s_axil_awready = awready_q & axi_rst_n;
-  assign s_axil_wready  = wready_q & axi_rst_n;
-  assign s_axil_arready = arready_q & axi_rst_n;
-  assign s_axil_bvalid  = bvalid_q & axi_rst_n;
-  assign s_axil_rvalid  = rvalid_q & axi_rst_n;
+  // axi_clk, so they fall and rise at the first axi_clk edge after it changes. The raw AXI reset drops the
+  // ports at once, and the timed one keeps them low until the registers are cleared, because a reset of
+  // two edges rises before that edge.
+  assign s_axil_awready = awready_q & axi_rst_n & ~axi_rst;
+  assign s_axil_wready  = wready_q & axi_rst_n & ~axi_rst;
+  assign s_axil_arready = arready_q & axi_rst_n & ~axi_rst;
+  assign s_axil_bvalid  = bvalid_q & axi_rst_n & ~axi_rst;
+  assign s_axil_rvalid  = rvalid_q & axi_rst_n & ~axi_rst;
   assign s_axil_bresp   = bresp_q;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;

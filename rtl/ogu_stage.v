@@ -97,6 +97,8 @@ module ogu_stage (
   reg  [511:0] second_data;
   reg  [7:0]   first_row;
   reg  [7:0]   second_row;
+  reg          first_end;                // last row of its tile
+  reg          second_end;
 
   ogu_clock_gate u_first_gate (
     .clk     (clk),
@@ -117,11 +119,13 @@ module ogu_stage (
   always @(posedge first_gclk) begin
     first_data <= count[1] ? second_data : swizzled;
     first_row <= count[1] ? second_row : input_row;
+    first_end <= count[1] ? second_end : tile_end;
   end
 
   always @(posedge second_gclk) begin
     second_data <= swizzled;
     second_row <= input_row;
+    second_end <= tile_end;
   end
 
   // NEXT BEAT FOR THE BANKS
@@ -160,8 +164,10 @@ module ogu_stage (
       end else if (retire_valid) begin
         pending_retire <= 1'b0;
       end
+      // The last row of a tile sets the count to its maximum, so that a request for a row at or above
+      // TILE_ROWS still enters the window
       if (write_active) begin
-        written_count <= {1'b0, first_row} + 9'd1;
+        written_count <= first_end ? 9'h100 : {1'b0, first_row} + 9'd1;
         if (first_row == 8'd0) begin
           stage_tile <= ~stage_tile;
         end
