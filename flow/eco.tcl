@@ -202,6 +202,41 @@ proc split_net {net} {
     [expr {[llength $placed] - $half}]]
 }
 
+# HOLD BY THRESHOLD SWAPS
+# A data cell on a failing hold path is swapped from LVT or SLVT to RVT where setup through it has room. The
+# swap keeps the cell's outline and pins, so the routed wires stay and no held route is needed. Hold buffers
+# added after detailed route took the held route of run R10 into markers that five rounds did not clear.
+proc hold_threshold_swaps {margin setup_room} {
+  set db [ord::get_db]
+  set swaps {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> cell]} continue
+        if {[$db findMaster ${cell}_ASAP7_75t_R] eq "NULL"} continue
+        if {[get_property $pin slack_max] < $setup_room} continue
+        dict set candidates [$inst getName] ${cell}_ASAP7_75t_R
+      }
+    }
+    if {[dict size $candidates] == 0} break
+    dict for {name master} $candidates {
+      replace_cell $name $master
+      dict set swaps $name $master
+    }
+    puts [format "ECO: hold swap pass %d, %d cells to RVT, hold WNS %.1f ps at fast, setup WNS %.1f ps at slow" $pass \
+      [dict size $candidates] [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+    if {[sta::worst_slack -min -corner fast] >= $margin} break
+  }
+  return [dict size $swaps]
+}
+
 # TIMING ECO
 # The last misses are repaired on the routed database. Only cells that repair adds, resizes or moves get
 # new wires: their nets lose their routing and the router connects them again, with the nets that carry
@@ -235,7 +270,11 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || [dict size $
       repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
   }
-  if {$hold_before < $hold_target} { repair_timing -hold -hold_margin [expr {max($hold_target, 3.0)}] -allow_setup_violations }
+  if {$hold_before < $hold_target} {
+    set hold_margin [expr {max($hold_target, 3.0)}]
+    hold_threshold_swaps $hold_margin 30.0
+    if {[sta::worst_slack -min -corner fast] < $hold_target} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+  }
 
   # Slow nets are split after the repair, which thus judges every path on extracted wires; a split net has
   # none until the final extraction

@@ -25,17 +25,48 @@ proc hold_clock_cells {status} {
 }
 
 # A clock sink that repair has upsized stays where it was while it is held, and can overlap a neighbour (trial
-# T17: one scan flop over a tap cell, which stopped the routing stage's fill check). Such a cell is legalized
-# once the hold is off.
+# T17: one scan flop over a tap cell, which stopped the routing stage's fill check). Only the held cells that
+# overlap another cell are let go and legalized again. Releasing every clock cell for that, as run R10 did
+# after its last slew repair, can move clock sinks whose leaves global route then lays again, and that stage
+# ended at -2.4 ps of hold at the fast corner against +11.7 ps in trial T17 from the same clock-tree database.
+proc overlapping_held_cells {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  dict for {y cells} $rows {
+    set reach -1
+    set reach_inst NULL
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell left right inst
+      if {$left < $reach} {
+        foreach candidate [list $inst $reach_inst] {
+          if {[$candidate getPlacementStatus] eq "FIRM"} { dict set found [$candidate getName] $candidate }
+        }
+      }
+      if {$right > $reach} {
+        set reach $right
+        set reach_inst $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 proc legalize_around_clock_cells {} {
   hold_clock_cells FIRM
   detailed_placement
-  hold_clock_cells PLACED
-  if {[catch {check_placement -verbose}]} {
-    puts "GRT: cells held on clock nets overlap after legalization; legalizing again without the hold"
-    detailed_placement
-    check_placement -verbose
+  set overlapping [overlapping_held_cells]
+  foreach inst $overlapping {
+    puts "GRT: held clock cell [$inst getName] ([[$inst getMaster] getName]) overlaps a neighbour; legalized again without its hold"
+    $inst setPlacementStatus PLACED
   }
+  if {[llength $overlapping] > 0} { detailed_placement }
+  hold_clock_cells PLACED
+  check_placement -verbose
 }
 
 # GLOBAL ROUTE
@@ -83,6 +114,17 @@ repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $reports/7_congestion_slew.rpt
+estimate_parasitics -global_routing
+reference_ports
+
+# HOLD ON THE LAST ROUTES
+# The slew repair and its legalization take back part of the hold repair's margin (trial T17: +11.7 ps at
+# the fast corner after a 15 ps repair), and the routed block loses another 10 to 14 ps against this
+# stage's estimate (runs R7 and R9). Hold is therefore repaired once more to the same margin here.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+global_route -start_incremental
+legalize_around_clock_cells
+global_route -end_incremental -congestion_report_file $reports/7_congestion_hold.rpt
 estimate_parasitics -global_routing
 reference_ports
 global_route -start_incremental

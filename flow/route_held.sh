@@ -32,6 +32,12 @@ for round in 2 3 4 5 6; do
   [ -n "$markers" ] || { echo "no marker count in ${stem}_check$((round - 1)).log"; exit 1; }
   [ "$markers" -gt 0 ] || break
   [ "$round" -lt 6 ] || break
+  # Rounds that do not lower the count only release more held nets (run R10: 26, 44, 56, 54 and 68 markers)
+  if [ -n "${previous:-}" ] && [ "$markers" -ge "$previous" ]; then
+    echo "Held route: round $((round - 1)) left $markers markers against $previous before it; no further round"
+    break
+  fi
+  previous=$markers
   : > ${stem}_none.txt
   ROUTE_IN=$out ROUTE_NETS=${stem}_check$((round - 1)).txt ROUTE_CELLS= ROUTE_OUT=${stem}_round$round.def \
     $openroad_batch flow/route_held.tcl > ${stem}_round$round.log 2>&1 || { tail -20 ${stem}_round$round.log; exit 1; }
