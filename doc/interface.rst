@@ -116,7 +116,8 @@ Ports
      - 1
      - clk
      - south
-     - core domain out of reset, credit ring full
+     - high from the first cycle after a core reset until the next core reset; the credit ring is full when
+       it rises
    * - ``tc_rd_en``
      - in
      - 1
@@ -235,11 +236,12 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   address *r*, where *r* is the row number.
 - The unit expects row 0 of a new tile after the last row of the previous tile, and row *r* + 1 after row *r*.
   A beat whose row number is not the expected one is accepted and dropped, and counts in ``BEATS_DROPPED``.
-- ``smem_tile_ready`` is low while the two-entry input buffer is full. The buffer empties as the bank select
-  gives its beats the staging banks (section Bank select). A beat with row 0 stays in the buffer
-  until no request of the previous tile is left to issue, so the link stalls at a tile boundary until the
-  previous tile's gathers are done. Requests whose metadata has not arrived yet count as left to issue, so
-  the previous tile's last metadata word must arrive before the next tile can start.
+- ``smem_tile_ready`` is low while the two-entry input buffer is full. While a beat waits in the buffer for
+  the staging banks, ``smem_tile_ready`` can also be low when the buffer is not full. The buffer empties as
+  the bank select gives its beats the staging banks (section Bank select). A beat with row 0 stays in the
+  buffer until no request of the previous tile is left to issue, so the link stalls at a tile boundary until
+  the previous tile's gathers are done. Requests whose metadata has not arrived yet count as left to issue,
+  so the previous tile's last metadata word must arrive before the next tile can start.
 - A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
   then *r* + 1, or 256 for the tile's last row (``TILE_ROWS`` - 1), so that once the tile is complete a
   request with a coordinate at or above ``TILE_ROWS`` also enters the window. The count returns to zero
@@ -434,7 +436,9 @@ it.
      - ``STATUS``
      - RO
      - 0x00004003
-     - [0] online, [1] idle (no tile open, no metadata held, queue and window empty), [14:8] free credits
+     - [0] online, [1] idle (no tile open, no metadata held, queue and window empty, where a tile is open
+       from the acceptance of its row 0 until its last row is written and its last request has issued),
+       [14:8] free credits
    * - 0x010
      - ``COUNTER_CLEAR``
      - WO
@@ -465,7 +469,7 @@ it.
      - RO
      - 0
      - cycles in which an entry of the oldest row was not granted because its bank was taken by an older
-       grant or by a tile write
+       grant or by a tile write, not counted while the row waits for a credit
    * - 0x030
      - ``WINDOW_FULL_CYCLES``
      - RO
@@ -566,8 +570,9 @@ issued anew.
 A write is performed at the first ``clk`` edge after both its address and its data have been taken. An AXI
 access that was accepted before a core reset and not yet
 performed when the timed reset begins waits for the reset to end. A write is then performed and answered,
-and a read returns the register's value at that time. A write performed before the timed reset begins is
-cleared by the reset like any other configuration.
+and a read returns the register's value at that time. A ``STATUS`` read that waited through a core reset can
+return online 0. A write performed before the timed reset begins is cleared by the reset like any other
+configuration. A write performed at the edge at which the timed reset begins is cleared too.
 
 While the AXI domain is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
 and ``s_axil_rvalid`` are low. An AXI reset alone clears only the slave's protocol state. Configuration,

@@ -712,10 +712,11 @@ Change order 1
 Both revisions ship. In the base revision, tile writes win every staging bank. A waiting tile beat always
 takes all four banks in the next cycle, because a tile row spans them.
 
-The change gives gather reads the banks while the request window is full (all four entries hold requests).
-A 3-bit counter counts the consecutive cycles reserved for reads while a tile beat waits, whether or not a
-read issues in them. After four such cycles the write wins the next cycle and the counter clears, so a
-waiting write lands within five cycles.
+The change gives gather reads the banks while the request window is full (all four entries hold requests). A
+3-bit counter counts the consecutive cycles reserved for reads while a tile beat waits, whether or not a read
+issues in them. After four such cycles the write wins the next cycle and the counter clears, so a waiting
+write lands within five cycles. This differs from counting read grants only while no read can be granted for
+want of a credit, where a count of grants would hold the beat until a credit returns.
 
 - The decision is taken in each cycle from the registered window-full bit and the waiting beat, and is
   registered one cycle ahead, as in the base revision. A cycle in which no beat waits, the window is not
