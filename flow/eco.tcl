@@ -135,6 +135,23 @@ foreach net [$block getNets] {
 puts [format "ECO: worst load slew on nets of 8 loads or more %.1f ps; nets over %.0f ps: %d" $data_slew_before \
   $data_slew_split [dict size $slow_data_nets]]
 
+# DATA SLEW BY THRESHOLD SWAPS
+# Sign-off has found one net over the slew limit in seven of eight runs, each time another, most with two to
+# four loads (runs R9 and R10). A driver whose worst load reads over 88% of the limit in this view, about 320 ps
+# in sign-off's, is swapped to SLVT in place where hold through it has room, which keeps the routed wires.
+set slew_swap_limit [expr {0.88 * $data_slew_limit}]
+set slew_swap_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 2} continue
+  set slew [worst_load_slew $net]
+  if {$slew <= $slew_swap_limit} continue
+  dict set slew_swap_nets [$net getName] $net
+  puts [format "ECO: data net %s at %.1f ps, %d pins, driver to SLVT" [$net getName] $slew [llength [$net getITerms]]]
+}
+puts [format "ECO: nets over %.0f ps for a driver swap to SLVT: %d" $slew_swap_limit [dict size $slew_swap_nets]]
+# The start that makes the first start's swaps only checks them, since a new swap there would need a third
+if {$swaps_applied > 0} { set slew_swap_nets {} }
+
 # NET SPLIT
 # Only with ECO_SPLIT = 1 in flow/config.mk: trial T3 (runs/t3_eco_split.rst) has not yet shown the split's
 # route converged and the slews met at sign-off. Without it the nets above are only listed.
@@ -203,27 +220,32 @@ proc split_net {net} {
 }
 
 # HOLD BY THRESHOLD SWAPS
-# A data cell on a failing hold path is swapped from LVT or SLVT to RVT where setup through it has room. The
-# swap keeps the cell's outline and pins, so the routed wires stay and no held route is needed. Hold buffers
+# A cell that drives a failing hold path, the launching register or a data cell, is swapped from LVT or SLVT to
+# RVT where setup through it has room. The swap keeps the cell's outline and pins, so the routed wires stay and
+# no held route is needed. Hold buffers
 # added after detailed route took the held route of run R10 into markers that five rounds did not clear.
 proc hold_threshold_swaps {margin setup_room} {
   set db [ord::get_db]
   set swaps {}
   for {set pass 1} {$pass <= 6} {incr pass} {
-    set candidates {}
+    # The path ends are freed by the next timing update, which a property query can start, so their pins are
+    # collected first
+    set path_pins {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> cell]} continue
-        if {[$db findMaster ${cell}_ASAP7_75t_R] eq "NULL"} continue
-        if {[get_property $pin slack_max] < $setup_room} continue
-        dict set candidates [$inst getName] ${cell}_ASAP7_75t_R
-      }
+      lappend path_pins {*}[[$path_end path] pins]
+    }
+    set candidates {}
+    foreach pin [lsort -unique $path_pins] {
+      if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> cell]} continue
+      if {[$db findMaster ${cell}_ASAP7_75t_R] eq "NULL"} continue
+      if {[get_property $pin slack_max] < $setup_room} continue
+      dict set candidates [$inst getName] ${cell}_ASAP7_75t_R
     }
     if {[dict size $candidates] == 0} break
     dict for {name master} $candidates {
@@ -249,7 +271,8 @@ set split_count 0
 set setup_target [expr {$swaps_applied > 0 ? 0.0 : 8.0}]
 # ECO_HOLD_MARGIN (flow/config.mk) sets a hold margin at the fast corner for the first start to work to
 set hold_target [expr {$swaps_applied > 0 || ![info exists ::env(ECO_HOLD_MARGIN)] ? 0.0 : $::env(ECO_HOLD_MARGIN)}]
-if {$setup_before < $setup_target || $hold_before < $hold_target || [dict size $marked] > 0 || [dict size $split_nets] > 0} {
+if {$setup_before < $setup_target || $hold_before < $hold_target || [dict size $marked] > 0 || [dict size $split_nets] > 0 ||
+    [dict size $slew_swap_nets] > 0} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
@@ -274,6 +297,27 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || [dict size $
     set hold_margin [expr {max($hold_target, 3.0)}]
     hold_threshold_swaps $hold_margin 30.0
     if {[sta::worst_slack -min -corner fast] < $hold_target} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+  }
+  dict for {name net} $slew_swap_nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      puts "ECO: data net $name has no cell driver, not swapped"
+      continue
+    }
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell] ||
+        [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL] eq "NULL" || [get_property $pin slack_min] < 10.0} {
+      puts [format "ECO: driver %s (%s) of %s not swapped, hold slack %.1f ps" [$inst getName] [[$inst getMaster] getName] \
+        $name [get_property $pin slack_min]]
+      continue
+    }
+    replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
+    puts [format "ECO: driver %s of %s to %s_ASAP7_75t_SL, worst load slew now %.1f ps" [$inst getName] $name $cell \
+      [worst_load_slew $net]]
   }
 
   # Slow nets are split after the repair, which thus judges every path on extracted wires; a split net has
