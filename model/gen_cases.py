@@ -133,8 +133,9 @@ def trailing_conflict(rng, tile_rows, meta_rows, index):
 # GROUPS AND CASES
 
 class Group:
-    def __init__(self, fmt, swizzle, tile_rows, words, seed, phase=0, pure=False, soak=False):
+    def __init__(self, fmt, swizzle, tile_rows, words, seed, phase=0, pure=False, soak=False, overrun=0):
         assert 1 <= tile_rows <= 256 and 1 <= len(words) <= 128
+        assert 0 <= overrun <= 255 and tile_rows + overrun <= 256
         self.fmt = fmt
         self.swizzle = swizzle
         self.tile_rows = tile_rows
@@ -143,6 +144,11 @@ class Group:
         self.phase = phase
         self.pure = pure
         self.soak = soak
+        self.overrun = overrun      # beats sent after the last row, numbered from TILE_ROWS on
+
+    @property
+    def partial(self):
+        return any(model.unspecified_slots(word, self.fmt, self.tile_rows) for word in self.words)
 
     def record(self):
         return ((self.tile_rows - 1)
@@ -152,7 +158,9 @@ class Group:
                 | (self.phase << 24)
                 | (self.seed << 32)
                 | (int(self.pure) << 48)
-                | (int(self.soak) << 49))
+                | (int(self.soak) << 49)
+                | (int(self.partial) << 50)
+                | (self.overrun << 56))
 
 
 def make_groups(name, rng):
@@ -161,10 +169,10 @@ def make_groups(name, rng):
     groups = []
     seed = 0x100
 
-    def add(fmt, swizzle, tile_rows, words, phase=0, pure=False, soak=False):
+    def add(fmt, swizzle, tile_rows, words, phase=0, pure=False, soak=False, overrun=0):
         nonlocal seed
         seed += 1
-        groups.append(Group(fmt, swizzle, tile_rows, words, seed, phase, pure, soak))
+        groups.append(Group(fmt, swizzle, tile_rows, words, seed, phase, pure, soak, overrun))
 
     if name == "workload":
         for _ in range(3):
@@ -263,6 +271,39 @@ def make_groups(name, rng):
         for fmt in (bf16, fp8):
             for swizzle in range(4):
                 add(fmt, swizzle, 24, [any_word(rng, fmt, 24, 0.1) for _ in range(40)])
+    elif name == "core_reset_pulse":
+        # rows from a resident tile, then rows that follow the tile's write front, then a resident
+        # tile again, each cut by a core reset, and a last phase that runs to its end
+        add(bf16, model.XOR, 16, [conflict_free(rng, bf16, 16) for _ in range(128)], phase=0)
+        add(fp8, model.LINEAR, 64, [trailing(rng, fp8, 64, 96, row) for row in range(96)], phase=1)
+        add(bf16, model.INTERLEAVE, 16, [conflict_free(rng, bf16, 16) for _ in range(128)], phase=2)
+        add(fp8, model.ROTATE, 32, [conflict_free(rng, fp8, 32, 0.5, 0.2) for _ in range(96)], phase=3)
+    elif name == "axi_reset_pulse":
+        for _ in range(4):
+            add(fp8, model.ROTATE, 32, [conflict_free(rng, fp8, 32, 0.5, 0.2) for _ in range(96)])
+    elif name == "coordinate_range":
+        every_bit = 0xFFFFFFFF
+
+        def in_tile(rows=4):
+            return [rng.randrange(rows) for _ in range(4)]
+
+        # slot 1 of the second word reads row 243 of a four-row tile
+        beyond = in_tile()
+        beyond[1] = 243
+        add(fp8, model.XOR, 4, [model.encode(every_bit, in_tile(), fp8), model.encode(every_bit, beyond, fp8)])
+        add(fp8, model.XOR, 4, [model.encode(every_bit, in_tile(), fp8) for _ in range(2)])
+        # the first row past the tile, in slot 3
+        beyond = in_tile()
+        beyond[3] = 4
+        add(fp8, model.XOR, 4, [model.encode(every_bit, in_tile(), fp8), model.encode(every_bit, beyond, fp8)])
+        # the second BF16 K-block (slots 2 and 3) at row 255
+        first, second = rng.randrange(4), rng.randrange(4)
+        add(bf16, model.ROTATE, 4, [model.encode(every_bit, [first, first, second, second], bf16),
+                                    model.encode(every_bit, [second, second, 255, 255], bf16)])
+        # metadata written for eight rows against TILE_ROWS 4, with rows 4 to 7 sent and dropped
+        add(fp8, model.INTERLEAVE, 4, [model.encode(random_bitmap(rng, 0.6), in_tile(8), fp8) for _ in range(8)],
+            overrun=4)
+        add(fp8, model.INTERLEAVE, 16, [any_word(rng, fp8, 16) for _ in range(16)])
     elif name.startswith("random"):
         for _ in range(6):
             fmt = rng.choice([bf16, fp8])
@@ -284,7 +325,9 @@ def make_groups(name, rng):
 
 
 CASES = ["workload", "fp8", "conflict", "stream", "backpressure", "axi", "core_reset", "axi_reset",
-         "swizzle", "random1", "random2", "write_priority"]
+         "swizzle", "random1", "random2", "write_priority", "core_reset_pulse", "axi_reset_pulse",
+         "coordinate_range"]
+ROW_MASK = (1 << model.ROW_BITS) - 1
 
 
 def write_hex(path, values, digits):
@@ -299,6 +342,7 @@ def write_case(root, name, lanes):
     groups = make_groups(name, rng)
     words = []
     rows = []
+    cares = []
     stats = []
     ring_start = 0
     phase = None
@@ -315,7 +359,10 @@ def write_case(root, name, lanes):
             assert streamed == gathered, "%s: rows of group %d differ in revision %s" % (name, len(stats), revision)
         for index, (ring_row, value) in enumerate(gathered):
             assert ring_row == (ring_start + index) % model.RING
-            rows.append(value)
+            open_slots = model.unspecified_slots(group.words[index], group.fmt, group.tile_rows)
+            care = ROW_MASK & ~model.slot_lanes(open_slots, group.swizzle, ring_row, lanes)
+            rows.append(value & care)
+            cares.append(care)
         ring_start += len(group.words)
         words += group.words
         counts = model.group_counts(group.words, group.fmt)
@@ -329,6 +376,9 @@ def write_case(root, name, lanes):
     write_hex(os.path.join(folder, "stats.hex"), stats, 16)
     write_hex(os.path.join(folder, "meta.hex"), words, 16)
     write_hex(os.path.join(folder, "expect.hex"), rows, 128)
+    # lanes of slots beyond the tile are left out of the comparison
+    if any(group.partial for group in groups):
+        write_hex(os.path.join(folder, "care.hex"), cares, 128)
     return len(groups), len(words)
 
 

@@ -123,6 +123,12 @@ def gathered_row(word, fmt, tile):
     return value
 
 
+def unspecified_slots(word, fmt, tile_rows):
+    """Slots whose coordinate is at or above TILE_ROWS, whose lanes the specification leaves open."""
+    bitmap, coords = decode(word, fmt)
+    return [slot for slot in range(SLOTS) if field(bitmap, 8 * slot, 8) and coords[slot] >= tile_rows]
+
+
 # CROSSBAR
 
 def lane_source(output, pattern, ring_row, lanes=32):
@@ -236,11 +242,12 @@ class Schedule:
     def readable(self, entry, cycle):
         """Whether the request's tile row is written and can be read in this cycle.
 
-        A request without a bank waits for row 0 of its tile.
+        A request without a bank waits for row 0 of its tile, and one whose row lies beyond the tile
+        waits for the tile's last row.
         """
         if self.beats is None:
             return True
-        row = 0 if entry.bank is None else entry.row
+        row = 0 if entry.bank is None else min(entry.row, len(self.beats) - 1)
         return row < len(self.written_cycles) and self.written_cycles[row] + 3 <= cycle
 
     def tile_step(self, cycle, window_full):
@@ -430,6 +437,18 @@ def self_check():
         streamed = [operand_rows(words, FP8, pattern, tile, 0, 32, revision, list(range(16)))
                     for revision in REVISIONS]
         assert streamed[0] == streamed[1] == operand_rows(words, FP8, pattern, tile)
+
+    # a coordinate beyond the tile waits for the tile's last row and does not stall the rows behind it
+    beyond = [encode(0xFFFFFFFF, [0, 1, 2, 3], FP8), encode(0xFFFFFFFF, [2, 243, 1, 3], FP8),
+              encode(0xFFFFFFFF, [3, 2, 1, 0], FP8)]
+    assert unspecified_slots(beyond[1], FP8, 4) == [1] and unspecified_slots(beyond[0], FP8, 4) == []
+    rows = [requests(word, FP8, index) for index, word in enumerate(beyond)]
+    for revision in REVISIONS:
+        schedule = Schedule(rows, revision=revision, beats=[0, 1, 2, 3])
+        picks = schedule.run(limit=200)
+        assert [pick.operand for pick in picks if pick.issues] == [0, 1, 2]
+        last_write = schedule.written_cycles[-1]
+        assert min(pick.cycle for pick in picks if pick.operand == 1 and 1 in pick.slots) >= last_write + 3
     return True
 
 

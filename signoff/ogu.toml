@@ -48,6 +48,9 @@ plusargs = [
   "+test=core_reset +macro_checks",
   "+test=random +case=random2 +seed=2 +macro_checks",
   "+test=write_priority +macro_checks",
+  "+test=core_reset_pulse +verilator+rand+reset+2",
+  "+test=axi_reset_pulse +verilator+rand+reset+2",
+  "+test=coordinate_range",
 ]
 
 # STRUCTURE

@@ -244,6 +244,7 @@ module ogu_tb;
   logic [63:0] group_stats [0:MAX_GROUPS-1];
   logic [63:0] meta_words [0:MAX_WORDS-1];
   logic [511:0] expected_rows [0:MAX_WORDS-1];
+  logic [511:0] care_rows [0:MAX_WORDS-1];      // lanes that the specification defines
   int group_count = 0;
   int word_count = 0;
   int group_tile_rows [MAX_GROUPS] = '{default: 0};
@@ -254,6 +255,8 @@ module ogu_tb;
   int group_seed [MAX_GROUPS] = '{default: 0};
   bit group_pure [MAX_GROUPS] = '{default: 0};
   bit group_soak [MAX_GROUPS] = '{default: 0};   // left out of the phases, repeated by the counter soak
+  bit group_partial [MAX_GROUPS] = '{default: 0};
+  int group_overrun [MAX_GROUPS] = '{default: 0}; // beats sent after the last row, numbered from TILE_ROWS on
   int group_first_word [MAX_GROUPS] = '{default: 0};
   int group_end_word [MAX_GROUPS] = '{default: 0};
   int word_group [MAX_WORDS] = '{default: 0};
@@ -266,6 +269,7 @@ module ogu_tb;
     $readmemh({folder, "stats.hex"}, group_stats);
     $readmemh({folder, "meta.hex"}, meta_words);
     $readmemh({folder, "expect.hex"}, expected_rows);
+    for (int w = 0; w < MAX_WORDS; w++) care_rows[w] = '1;
     group_count = 0;
     word_count = 0;
     while (group_count < MAX_GROUPS && group_record[group_count] !== '1) begin
@@ -279,6 +283,8 @@ module ogu_tb;
       group_seed[group_count] = int'(record[47:32]);
       group_pure[group_count] = record[48];
       group_soak[group_count] = record[49];
+      group_partial[group_count] = record[50];
+      group_overrun[group_count] = int'(record[63:56]);
       group_first_word[group_count] = word_count;
       word_count += group_meta_rows[group_count];
       group_end_word[group_count] = word_count;
@@ -289,10 +295,19 @@ module ogu_tb;
       fail({"no stimulus in ", folder});
       finish_run();
     end
+
+    // a slot whose coordinate lies beyond its tile leaves its lanes open
+    for (int g = 0; g < group_count; g++) begin
+      if (group_partial[g]) begin
+        $readmemh({folder, "care.hex"}, care_rows);
+        break;
+      end
+    end
   endtask
 
-  // Highest tile row that a metadata word reads, or -1 for an all-zero row.
-  function automatic int word_last_row(logic [63:0] word, int format);
+  // Highest tile row that a metadata word reads, or -1 for an all-zero row. A coordinate beyond the
+  // tile counts as the tile's last row, which its request waits for.
+  function automatic int word_last_row(logic [63:0] word, int format, int tile_rows = 256);
     int last;
     last = -1;
     if (format == 0) begin
@@ -304,6 +319,7 @@ module ogu_tb;
       if (word[39:32] != 0 && int'(word[47:40]) > last) last = int'(word[47:40]);
       if (word[55:48] != 0 && int'(word[63:56]) > last) last = int'(word[63:56]);
     end
+    if (last >= tile_rows) last = tile_rows - 1;
     return last;
   endfunction
 
@@ -369,6 +385,9 @@ module ogu_tb;
   int tile_stop_row = FOREVER;  // no beat from this row on
   int meta_stop_word = FOREVER; // no metadata word from this index on
   bit tile_gap = 0;             // leave the tile link idle for one cycle
+  int overrun_row = 0;          // next beat past the last row of the tile just sent
+  int overrun_end = 0;
+  bit tile_overrun = 0;         // the beat offered is one of them
 
   // CONTROL.ENABLE as far as the bench knows it
   bit enable_off = 1;           // known 0, so both north readies must be low
@@ -414,6 +433,7 @@ module ogu_tb;
   bit enable_seen [HISTORY] = '{default: 0};
   logic [511:0] previous_read_data = '0;
   logic [511:0] shadow [RING] = '{default: 0};
+  logic [511:0] shadow_care [RING] = '{default: '1};
   bit shadow_valid [RING] = '{default: 0};
   int sweep_row = RING;      // next row to read back after a core reset
   int meta_wait = 0;
@@ -463,6 +483,9 @@ module ogu_tb;
     tile_row = 0;
     tile_pending = 0;
     meta_pending = 0;
+    overrun_row = 0;
+    overrun_end = 0;
+    tile_overrun = 0;
     count_rows = 0;
     count_written = 0;
     count_dropped = 0;
@@ -529,6 +552,7 @@ module ogu_tb;
     int slot;
     int index;
     int group;
+    int last_row;
     tile_fire = smem_tile_valid && smem_tile_ready;
     meta_fire = smem_meta_valid && smem_meta_ready;
 
@@ -597,11 +621,9 @@ module ogu_tb;
             fail("a row issued before its metadata word was accepted");
           if (issued + 1 - released > RING)
             fail($sformatf("row %0d issued with %0d rows unreleased", issued, issued - released));
-          if (word_last_row(meta_words[index], group_format[group]) >= 0
-              && (tile_group < group || (tile_group == group
-                  && tile_row <= word_last_row(meta_words[index], group_format[group]))))
-            fail($sformatf("row %0d issued before tile row %0d arrived", index - phase_first_word,
-                           word_last_row(meta_words[index], group_format[group])));
+          last_row = word_last_row(meta_words[index], group_format[group], group_tile_rows[group]);
+          if (last_row >= 0 && (tile_group < group || (tile_group == group && tile_row <= last_row)))
+            fail($sformatf("row %0d issued before tile row %0d arrived", index - phase_first_word, last_row));
           if (word_last_row(meta_words[index], group_format[group]) < 0
               && (tile_group < group || (tile_group == group && tile_row == 0)))
             fail($sformatf("row %0d with an all-zero bitmap issued before row 0 of its tile arrived",
@@ -697,11 +719,14 @@ module ogu_tb;
           tile_row++;
           if (tile_row == group_tile_rows[tile_group]) begin
             tile_last_cycle[tile_group] = cycle;
+            overrun_row = tile_row;
+            overrun_end = tile_row + group_overrun[tile_group];
             tile_group++;
             tile_row = 0;
           end
         end else begin
           count_dropped++;
+          if (tile_overrun) overrun_row++;
         end
         tile_pending = 0;
       end
@@ -711,9 +736,11 @@ module ogu_tb;
       slot = (cycle + HISTORY - 2) % HISTORY;
       if (read_valid[slot]) begin
         logic [511:0] expected;
+        logic [511:0] care;
         index = read_index[slot];
         expected = (read_kind[slot] == 2) ? shadow[read_row[slot]] : expected_rows[index];
-        if (tc_rd_data !== expected) begin
+        care = (read_kind[slot] == 2) ? shadow_care[read_row[slot]] : care_rows[index];
+        if ((tc_rd_data & care) !== (expected & care)) begin
           fail($sformatf("%s read of ring row %0d (row %0d of the %s) differs: got %h expected %h",
                          read_kind[slot] == 0 ? "operand" : read_kind[slot] == 1 ? "fifth-cycle" : "post-reset",
                          read_row[slot], soak_on ? index - group_first_word[soak_group] : index - phase_first_word,
@@ -723,6 +750,7 @@ module ogu_tb;
           row_read[index] = 1;
           row_read_zero[index] = tc_rd_data === '0;
           shadow[read_row[slot]] = expected_rows[index];
+          shadow_care[read_row[slot]] = care_rows[index];
           shadow_valid[read_row[slot]] = 1;
           last_verified_row = read_row[slot];
           release_due++;
@@ -753,6 +781,18 @@ module ogu_tb;
   task automatic present_tile();
     int group;
     if (tile_pending) return;
+    tile_overrun = 0;
+
+    // rows past the end of the tile just sent, which the unit drops
+    if (overrun_row < overrun_end) begin
+      smem_tile_row = overrun_row[7:0];
+      smem_tile_data = tile_beat(group_seed[tile_group - 1], overrun_row);
+      tile_good = 0;
+      tile_overrun = 1;
+      tile_pending = 1;
+      return;
+    end
+
     if (tile_group >= phase_end_group || cycle < tile_pause_until || tile_row >= tile_stop_row) return;
     if (tile_gap) begin
       tile_gap = 0;
@@ -952,6 +992,12 @@ module ogu_tb;
   // reset has reached the axi_clk registers, which the core monitor checks.
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    close_core_gates();
+
+    // A row cut by the reset between its first pick and its issue may already have written its
+    // operand row, which then no longer holds the content read back before.
+    shadow_valid[issued % RING] = 0;
+
     core_up = 0;
     core_reset_asserted = 1;
     reset_edges = 0;
@@ -991,6 +1037,124 @@ module ogu_tb;
     #(0.3 * period_ns);
     release_core_reset(access, leftover);
   endtask
+
+  // GATED OUTPUTS AROUND A RESET
+  // The handshake outputs are gates, so while a window is open they are sampled at every change, just
+  // after every clock edge and fifteen times in each clk cycle. A window opens when a reset input falls
+  // and closes at the domain's first cycle after the reset: tc_online or s_axil_awready seen high at
+  // least two edges of the domain's clock after the input rose, when the synchronizer has let go.
+  bit gate_watch = 0;             // open a window at every reset
+  bit short_power_up = 0;         // both reset inputs low at exactly two edges of their own clocks
+  bit core_gates_closed = 0;
+  bit axi_gates_closed = 0;
+  bit core_gates_reported = 0;
+  bit axi_gates_reported = 0;
+  int core_edges_after_rise = 0;
+  int axi_edges_after_rise = 0;
+  int core_windows = 0;           // windows that reached the first cycle after the reset
+  int axi_windows = 0;
+  int gate_samples = 0;
+  realtime core_fall_ns = 0;
+  realtime core_rise_ns = 0;
+  realtime axi_fall_ns = 0;
+  realtime axi_rise_ns = 0;
+
+  function automatic void close_core_gates();
+    core_gates_closed = gate_watch;
+    core_gates_reported = 0;
+    core_edges_after_rise = 0;
+    core_fall_ns = $realtime;
+  endfunction
+
+  function automatic void close_axi_gates();
+    axi_gates_closed = gate_watch;
+    axi_gates_reported = 0;
+    axi_edges_after_rise = 0;
+    axi_fall_ns = $realtime;
+  endfunction
+
+  always @(posedge rst_n) core_rise_ns = $realtime;
+  always @(posedge axi_rst_n) axi_rise_ns = $realtime;
+
+  always @(posedge clk) begin
+    if (core_gates_closed && rst_n) core_edges_after_rise++;
+  end
+
+  always @(posedge axi_clk) begin
+    if (axi_gates_closed && axi_rst_n) axi_edges_after_rise++;
+  end
+
+  function automatic string where_in_reset(bit reset_n, realtime fall_ns, realtime rise_ns, int edges,
+                                           string port, string clock);
+    if (!reset_n) return $sformatf("%0.3f ns after %s fell", $realtime - fall_ns, port);
+    return $sformatf("%0.3f ns after %s rose, %0d %s edges after it", $realtime - rise_ns, port, edges, clock);
+  endfunction
+
+  task automatic poll_gates();
+    string high;
+    gate_samples++;
+
+    // A sample in the time step of the fall can see the outputs before their gates have settled
+    if (core_gates_closed && $realtime > core_fall_ns) begin
+      if (core_edges_after_rise >= 2 && tc_online) begin
+        core_gates_closed = 0;
+        core_windows++;
+      end else if (!core_gates_reported) begin
+        high = "";
+        if (smem_tile_ready) high = {high, " smem_tile_ready"};
+        if (smem_meta_ready) high = {high, " smem_meta_ready"};
+        if (tc_issue_valid) high = {high, $sformatf(" tc_issue_valid (row %0d)", tc_issue_row)};
+        if (tc_online) high = {high, " tc_online"};
+        if (high != "") begin
+          core_gates_reported = 1;
+          fail({high.substr(1, high.len() - 1), " high ",
+                where_in_reset(rst_n, core_fall_ns, core_rise_ns, core_edges_after_rise, "rst_n", "clk"),
+                ", before the first cycle after the core reset"});
+        end
+      end
+    end
+    if (axi_gates_closed && $realtime > axi_fall_ns) begin
+      if (axi_edges_after_rise >= 2 && s_axil_awready) begin
+        axi_gates_closed = 0;
+        axi_windows++;
+      end else if (!axi_gates_reported) begin
+        high = "";
+        if (s_axil_awready) high = {high, " s_axil_awready"};
+        if (s_axil_wready) high = {high, " s_axil_wready"};
+        if (s_axil_arready) high = {high, " s_axil_arready"};
+        if (s_axil_bvalid) high = {high, " s_axil_bvalid"};
+        if (s_axil_rvalid) high = {high, " s_axil_rvalid"};
+        if (high != "") begin
+          axi_gates_reported = 1;
+          fail({high.substr(1, high.len() - 1), " high ",
+                where_in_reset(axi_rst_n, axi_fall_ns, axi_rise_ns, axi_edges_after_rise, "axi_rst_n", "axi_clk"),
+                ", before the first cycle after the AXI reset"});
+        end
+      end
+    end
+  endtask
+
+  // Sampled 1 ps after each change, so that every gate has settled in that time step
+  initial begin : gate_changes
+    wait (gate_watch);
+    forever begin
+      @(smem_tile_ready or smem_meta_ready or tc_issue_valid or tc_online or s_axil_awready or s_axil_wready
+        or s_axil_arready or s_axil_bvalid or s_axil_rvalid or clk or rst_n or axi_rst_n);
+      #0.001;
+      if (core_gates_closed || axi_gates_closed) poll_gates();
+    end
+  end
+
+  initial begin : gate_timer
+    wait (gate_watch);
+    forever begin
+      @(posedge clk);
+      repeat (15) begin
+        #(period_ns / 16.0);
+        if (core_gates_closed || axi_gates_closed) poll_gates();
+      end
+    end
+  end
 
   `include "ogu_tb_macros.svh"
   `include "ogu_tb_axi.svh"

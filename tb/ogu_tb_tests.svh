@@ -28,6 +28,8 @@
   task automatic power_on();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    close_core_gates();
+    close_axi_gates();
     phase = 0;
     config_defaults();
     for (int g = 0; g < MAX_GROUPS; g++) begin
@@ -35,11 +37,28 @@
       window_rows[g] = 0;
     end
     first_link_cycle = -1;
-    repeat (5) @(posedge clk);
-    #(0.3 * period_ns);
-    release_cycle = cycle;
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+    if (short_power_up) begin
+      // each reset input low at exactly two edges of its own clock
+      fork
+        begin
+          repeat (2) @(posedge clk);
+          #(0.3 * period_ns);
+          release_cycle = cycle;
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (2) @(posedge axi_clk);
+          #(1.3 * period_ns);
+          axi_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      repeat (5) @(posedge clk);
+      #(0.3 * period_ns);
+      release_cycle = cycle;
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+    end
     `WAIT_CYCLES_UNTIL(core_up, 8, "tc_online did not rise after reset")
     axi_wait_online();
   endtask
@@ -988,6 +1007,7 @@
   // Asserts axi_rst_n with every AXI valid and ready held high. A write in flight is dropped.
   task automatic assert_axi_reset();
     axi_rst_n = 1'b0;
+    close_axi_gates();
     axi_reset_asserted = 1;
     axi_reset_serial++;
     write_responses = write_accepts;
@@ -1214,12 +1234,244 @@
     end_checks();
   endtask
 
+  // RESETS OF THE LEAST LENGTH
+  // Core reset low at exactly two clk edges, with every core valid held high while rst_n is low and an
+  // access to every core port in the first cycle after the reset.
+  task automatic core_pulse(real fall, real rise);
+    @(posedge clk);
+    #(fall * period_ns);
+    assert_core_reset();
+    repeat (2) @(posedge clk);
+    #(rise * period_ns);
+    release_core_reset(1, 0);
+    config_defaults();
+    release_hold = 0;
+    meta_stop_word = FOREVER;
+  endtask
+
+  // AXI reset low at exactly two axi_clk edges. A response waits for its ready when axi_rst_n falls:
+  // a read with the write channel idle, or a write with the read channel idle. With held set, every
+  // AXI valid and ready is raised as the reset falls and stays high until the first cycle after it.
+  // That cycle then takes a write and a read, and each is answered once, with no answer to the
+  // dropped access.
+  task automatic axi_pulse(real fall, bit odd_edge, real rise, bit write_waiting, bit held);
+    logic [31:0] config_value;
+    logic [31:0] geometry_value;
+    int edges;
+    int writes;
+    int reads;
+    config_value = (config_swizzle << 4) | config_format;
+    geometry_value = ((config_meta_rows - 1) << 16) | (config_tile_rows - 1);
+    while (write_busy || read_busy) axi_step();
+    write_busy = 1;
+    read_busy = 1;
+
+    // response held by its master
+    axi_step();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (write_waiting) begin
+      s_axil_awaddr = CONFIG_ADDR;
+      s_axil_wdata = config_value;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = ID_ADDR;
+      s_axil_arvalid = 1'b1;
+    end
+    edges = 0;
+    while (!(write_waiting ? s_axil_bvalid : s_axil_rvalid) && edges < 20) begin
+      axi_step();
+      if (aw_fire) s_axil_awvalid = 1'b0;
+      if (w_fire) s_axil_wvalid = 1'b0;
+      if (ar_fire) s_axil_arvalid = 1'b0;
+      edges++;
+    end
+    if (edges >= 20) fail("no response to hold before the AXI reset");
+    axi_step();
+
+    // axi_rst_n low at edges A and A + 1
+    @(posedge axi_clk);
+    if (odd_edge) @(posedge clk);
+    #(fall * period_ns);
+    axi_rst_n = 1'b0;
+    close_axi_gates();
+    axi_reset_asserted = 1;
+    axi_reset_serial++;
+    write_responses = write_accepts;
+    if (held) begin
+      s_axil_awaddr = CONFIG_ADDR;
+      s_axil_wdata = config_value;
+      s_axil_wstrb = 4'hF;
+      s_axil_araddr = GEOMETRY_ADDR;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_arvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+    end
+    repeat (2) @(posedge axi_clk);
+    #(rise * 2.0 * period_ns);
+    axi_rst_n = 1'b1;
+
+    // first cycle, then a write and a read taken in it
+    edges = 0;
+    do begin
+      axi_step();
+      edges++;
+    end while (!s_axil_awready && edges < 4);
+    if (!s_axil_awready) fail("s_axil_awready did not rise within four axi_clk edges of a two-edge AXI reset");
+    axi_reset_asserted = 0;
+    s_axil_awaddr = CONFIG_ADDR;
+    s_axil_wdata = config_value;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = GEOMETRY_ADDR;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    axi_step();
+    if (!(aw_fire && w_fire && ar_fire))
+      fail("a transfer was refused in the first cycle after a two-edge AXI reset");
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    writes = 0;
+    reads = 0;
+    repeat (16) begin
+      axi_step();
+      if (b_fire) begin
+        writes++;
+        if (last_bresp !== OKAY) fail($sformatf("CONFIG write after a two-edge AXI reset answered %b", last_bresp));
+      end
+      if (r_fire) begin
+        reads++;
+        if (last_rresp !== OKAY || (last_rdata & GEOMETRY_FIELDS) !== (geometry_value & GEOMETRY_FIELDS))
+          fail($sformatf("GEOMETRY read after a two-edge AXI reset returned %h (%b), GEOMETRY holds %h",
+                         last_rdata, last_rresp, geometry_value));
+      end
+    end
+    if (writes != 1 || reads != 1)
+      fail($sformatf("%0d write and %0d read responses to the accesses of the first cycle after a two-edge AXI reset",
+                     writes, reads));
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
+  function automatic void report_windows(int core_expected, int axi_expected);
+    $display("gated outputs sampled %0d times, %0d core and %0d AXI reset windows closed", gate_samples,
+             core_windows, axi_windows);
+    if (core_windows != core_expected || axi_windows != axi_expected)
+      report_failure($sformatf("%0d core and %0d AXI reset windows reached their first cycle, expected %0d and %0d",
+                               core_windows, axi_windows, core_expected, axi_expected));
+  endfunction
+
+  // Both resets at their least length from power-up, then three core resets with rows issuing: from a
+  // resident tile, with a tile streaming and from a resident tile again.
+  task automatic test_core_reset_pulse();
+    release_percent = 100;
+    fork
+      prepare_groups(0);
+    join_none
+    `WAIT_CYCLES_UNTIL(issued >= 40 && cycle - last_issue_cycle <= 2, 3000, "rows not issuing before the first core reset")
+    core_pulse(0.1, 0.05);
+
+    // Tile writes take the banks whenever a beat waits, so bubbles let the gathers keep up
+    tile_bubble = 30;
+    fork
+      prepare_groups(1);
+    join_none
+    `WAIT_CYCLES_UNTIL(tile_row >= 24 && issued >= 4 && cycle - last_issue_cycle <= 2, 3000,
+                       "rows not issuing with the tile streaming before the second core reset")
+    core_pulse(0.5, 0.3);
+    tile_bubble = 0;
+    fork
+      prepare_groups(2);
+    join_none
+    `WAIT_CYCLES_UNTIL(issued >= 40 && cycle - last_issue_cycle <= 2, 3000, "rows not issuing before the third core reset")
+    core_pulse(0.9, 0.95);
+    fork
+      prepare_groups(3);
+    join_none
+    wait_phase(4000);
+    end_checks();
+    report_windows(4, 1);
+  endtask
+
+  // Both resets at their least length from power-up, then four AXI resets with rows issuing, at
+  // several points within the axi_clk cycle.
+  task automatic test_axi_reset_pulse();
+    int mark;
+    release_percent = 60;
+    fork
+      prepare_groups(0);
+    join_none
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      mark = issued;
+      `WAIT_CYCLES_UNTIL(config_ready[phase_first_group] && issued >= mark + 20 && cycle - last_issue_cycle <= 2,
+                         3000, $sformatf("rows not issuing before AXI reset %0d", pulse))
+      if (issued >= phase_end_word - phase_first_word) fail("the traffic ended before the AXI resets");
+      case (pulse)
+        0: axi_pulse(0.2, 0, 0.3, 0, 0);
+        1: axi_pulse(0.7, 1, 0.03, 0, 0);
+        2: axi_pulse(0.5, 0, 0.8, 1, 0);
+        default: axi_pulse(0.35, 1, 0.6, 0, 1);
+      endcase
+    end
+    wait_phase(6000);
+    end_checks();
+    expect_register(CONFIG_ADDR, CONFIG_FIELDS, (config_swizzle << 4) | config_format, "CONFIG after the AXI resets");
+    expect_register(GEOMETRY_ADDR, GEOMETRY_FIELDS, ((config_meta_rows - 1) << 16) | (config_tile_rows - 1),
+                    "GEOMETRY after the AXI resets");
+    expect_register(CONTROL_ADDR, '1, 32'h1, "CONTROL after the AXI resets");
+    report_windows(1, 5);
+  endtask
+
+  // COORDINATES BEYOND THE TILE
+  // The lanes of a slot whose coordinate is at or above TILE_ROWS are left out of the comparison, and
+  // every other lane is compared. Each tile must issue all its rows and retire, so that the next one runs.
+  function automatic string stalled_row(int g);
+    int index;
+    index = phase_first_word + issued;
+    if (index >= group_end_word[g]) return $sformatf("all %0d rows issued, tile row %0d next to send", group_meta_rows[g], tile_row);
+    return $sformatf("row %0d of %0d not issued, metadata word %h reading up to tile row %0d, TILE_ROWS %0d",
+                     index - group_first_word[g], group_meta_rows[g], meta_words[index],
+                     word_last_row(meta_words[index], group_format[g]), group_tile_rows[g]);
+  endfunction
+
+  task automatic test_coordinate_range();
+    int dropped;
+    release_percent = 100;
+    fork
+      prepare_groups(0);
+    join_none
+    dropped = 0;
+    for (int g = phase_first_group; g < phase_end_group; g++) begin
+      `WAIT_CYCLES_UNTIL(group_issued(g) && tile_group > g, 3000,
+                         $sformatf("tile %0d stalled: %s", g - phase_first_group, stalled_row(g)))
+      if (!group_issued(g)) return;
+      dropped += group_overrun[g];
+    end
+    wait_phase(3000);
+    end_checks();
+    for (int w = phase_first_word; w < phase_end_word; w++) begin
+      if (!row_read[w]) fail($sformatf("row %0d was not read back", w - phase_first_word));
+    end
+    if (count_dropped != dropped) fail($sformatf("%0d beats dropped, %0d sent past TILE_ROWS", count_dropped, dropped));
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    gate_watch = test_name == "core_reset_pulse" || test_name == "axi_reset_pulse";
+    short_power_up = gate_watch;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) random_state = 1;
     tile_bubble = 0;
@@ -1246,6 +1498,9 @@
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "swizzle": test_swizzle();
+      "core_reset_pulse": test_core_reset_pulse();
+      "axi_reset_pulse": test_axi_reset_pulse();
+      "coordinate_range": test_coordinate_range();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
