@@ -244,7 +244,7 @@ A tile is the dense B operand: ``TILE_ROWS`` rows of 512 bits, sent as one beat 
   so the previous tile's last metadata word must arrive before the next tile can start.
 - A beat is written when the bank select gives it the staging banks. The written-row count of the tile is
   then *r* + 1, or 256 for the tile's last row (``TILE_ROWS`` - 1), so that once the tile is complete a
-  request with a coordinate at or above ``TILE_ROWS`` also enters the window. The count returns to zero
+  request with a coordinate at or above ``TILE_ROWS`` also enters the window. The count starts again at 1
   when row 0 of the next tile is written, which cannot happen before the previous tile has been handed over.
 
 Metadata link
