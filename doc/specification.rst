@@ -273,7 +273,7 @@ synchronizers are not on a chain.
 - The four flops of the two reset synchronizers are the only flops without scan. They stay out of the
   chains, and no chain ends on a first stage.
 - Full scan uses 16 chains, and a chain holds flops of one clock only. Chain 0 holds the 80 ``axi_clk``
-  flops. Chains 1 to 15 hold the 5,940 ``clk`` flops, 396 each.
+  flops. Chains 1 to 15 hold the 5,942 ``clk`` flops, 397 each in chains 1 to 14 and 384 in chain 15.
 - The chains are stitched after global placement. Each clock's flops are cut into slices across the block,
   and each slice is walked in a serpentine of 10.8 um bands.
 - Every clock gate is an ``ogu_clock_gate`` around an ICG cell whose test enable is ``scan_en``, so every

@@ -430,6 +430,17 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 27 (corner spacing, held-route area)
      - 44,028 cells
      - :doc:`r10_release`
+   * - R11 release run, ``make signoff`` of 15064bd (4b1d42a from detailed route on), mended RTL and ``scan_en`` timed in shift
+     - 54b8ab8, flow of 4b1d42a
+     - whole sign-off of the base: FAIL on the port-register skew of one register behind a series clock buffer (68.4 ps at SS), and on stale pending rows and record figures; changed revision failed clocks on the same register, its sign-off stopped unfinished when the session landed
+     - +8.3
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 router markers, no ECO route; data slew 304.2 ps
+     - 43,727 cells
+     - :doc:`r11_release`
+
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
 of 20 caught), ``make ci-flow`` printed "CI PASS: constraints, endpoints, macros, supplies and 51 clock
@@ -460,7 +471,7 @@ select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_sele
 +0.1 ps, and the placed design reads +3.6 ps at SS with ideal clocks (TNS 0) in both the flow and ``func``
 views. The floorplan check passes on it. Later stages were not run on it.
 
-``layout.png`` is run R9's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
+``layout.png`` is run R11's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
 layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no layout in the
 kit, so they show as their pin and grid shapes only. ``make picture`` draws
 the placed database by unit instead (``flow/picture.tcl`` and ``flow/picture.py``).
