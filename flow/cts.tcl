@@ -165,6 +165,64 @@ dict for {parent_name leaves} $groups {
   }
 }
 
+# PORT REGISTERS FAR FROM THEIR LEAF
+# Sink clustering can leave a register on a leaf far from it: in run R11 u_stage.input_valid sat 83 um from
+# clkbuf_leaf_20_clk_regs, took a 65 ps edge and then a series clock buffer, and came 68 ps from the mean at
+# sign-off against 45.5 ps. Every port register of the ungated tree more than 20 um from its leaf's driver is
+# moved to the nearest ungated leaf that drives registers and whose output arrives no later than the mean.
+proc register_sink {iterm} {
+  return [expr {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+proc um_between {a b} {
+  global dbu
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+set leaf_drivers {}
+foreach net [ungated_nets [[$block findBTerm clk] getNet]] {
+  set registers 0
+  foreach iterm [$net getITerms] { if {[register_sink $iterm]} { incr registers } }
+  set driver [driver_of $net]
+  if {$registers == 0 || $driver eq ""} continue
+  set output [get_pins [$driver getName]/[[[$driver findITerm Y] getMTerm] getName]]
+  if {[late_arrival $output] > $register_mean} continue
+  lappend leaf_drivers $driver
+}
+set register_nets {}
+foreach net [ungated_nets [[$block findBTerm clk] getNet]] { dict set register_nets [$net getName] $net }
+set moved_registers 0
+set moved_pins {}
+foreach pin [port_register_pins] {
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  if {![dict exists $register_nets [$net getName]]} continue
+  set driver [driver_of $net]
+  set flop [$sink getInst]
+  set distance [um_between $driver $flop]
+  if {$distance <= 20.0} continue
+  set nearest ""
+  set nearest_distance 1e30
+  foreach candidate $leaf_drivers {
+    set d [um_between $candidate $flop]
+    if {$d < $nearest_distance} { set nearest $candidate; set nearest_distance $d }
+  }
+  if {$nearest eq "" || $nearest_distance >= $distance} continue
+  set before [late_arrival $pin]
+  $sink disconnect
+  $sink connect [[$nearest findITerm Y] getNet]
+  incr moved_registers
+  lappend moved_pins $pin
+  puts [format "CTS: port register %s moved from %s (%.1f um, %.1f ps) to %s (%.1f um)" [$flop getName] \
+    [$driver getName] $distance $before [$nearest getName] $nearest_distance]
+}
+estimate_parasitics -placement
+foreach pin $moved_pins {
+  puts [format "CTS: %s now at %.1f ps with a %.1f ps edge, mean %.1f ps" [get_full_name $pin] [late_arrival $pin] \
+    [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $register_mean]
+}
+puts "CTS: $moved_registers port registers moved to a nearer leaf"
+
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer at its clock pin, fed from the ungated net of the register tree whose arrival plus
 # that buffer's delay comes nearest the registers' mean, with a penalty of 0.2 ps/um for the wire to reach it.
