@@ -32,12 +32,12 @@ ogu_change1,cell_area_um2,5814.4
 ogu_change1,core_area_um2,30979.6
 ogu_change1,die_area_um2,32920.5
 ogu_change1,excepted_endpoints,31
-ogu_change1,exceptions,12
+ogu_change1,exceptions,11
 ogu_change1,hold_slack_ns,0.002627
 ogu_change1,max_delays_ns,5.401
 ogu_change1,period_ns,0.909
 ogu_change1,power_mw,52.8344
 ogu_change1,setup_slack_ns,0.003895
 ogu_change1,synth_cells,33861
-ogu_change1,timed_endpoints,29014
+ogu_change1,timed_endpoints,35098
 ogu_change1,wire_length_um,429181
