@@ -177,7 +177,7 @@ Its sign-off run started at 03:01. By 03:46, when the session had to land, these
     PASS  coverage     3 of 3 items passed, 2610 s
 
 The changed revision misses the port-register skew on the same register as the base (70.8 ps at SS,
-55.6 ps at TT, 46.6 ps at FF), since the ECO keeps the base's clock tree.Its routing, power, IR drop, LVS, bench and coverage
+55.6 ps at TT, 46.6 ps at FF), since the ECO keeps the base's clock tree. Its routing, power, IR drop, LVS, bench and coverage
 passed; drc, gate-level simulation, mutants and the record had not finished. Every finished check but
 clocks passed.
 
