@@ -440,6 +440,16 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - 0 router markers, no ECO route; data slew 304.2 ps
      - 43,727 cells
      - :doc:`r11_release`
+   * - R12 release run, ``make signoff`` of 92b7d2d (2a79694 from detailed route on), port registers kept on a near clock leaf
+     - 54b8ab8, flow of 92b7d2d
+     - whole sign-off of the base: OPEN, 28 checks pass, only the die-area goal open (listed); port-register skew 23.8 ps at SS
+     - +10.2
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 router markers, no ECO route; data slew 278.3 ps
+     - 43,615 cells
+     - :doc:`r12_release`
 
 C1 repeated P6 exactly (34,871 placed cells, WNS -6.7 ps with the flow SDC and +0.9 ps in func) in 18 minutes
 on a clean checkout with an empty HOME: ``make test`` passed lock, design, bench and mutants (28 of 30 and 18
@@ -471,7 +481,7 @@ select's cells into their fence, then lost 85 ps on the pick loop (``u_bank_sele
 +0.1 ps, and the placed design reads +3.6 ps at SS with ideal clocks (TNS 0) in both the flow and ``func``
 views. The floorplan check passes on it. Later stages were not run on it.
 
-``layout.png`` is run R11's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
+``layout.png`` is run R12's final GDS of the base revision, drawn by ``flow/layout_png.py`` (``make
 layout-png``) with the kit's KLayout layer colours at 800 pixels across. The memories have no layout in the
 kit, so they show as their pin and grid shapes only. ``make picture`` draws
 the placed database by unit instead (``flow/picture.tcl`` and ``flow/picture.py``).

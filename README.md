@@ -7,7 +7,7 @@ decodes each metadata word into segment requests, picks up to four of them a cyc
 and writes the gathered 512-bit row into eight operand register files that the tensor core reads from the
 south, five edges after issue. It is one flat level, `ogu`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Final layout of the base revision, run R11](runs/layout.png)
+![Final layout of the base revision, run R12](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports, protocols and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the plan reviews in
@@ -17,52 +17,48 @@ The specification is `doc/specification.rst`, the ports, protocols and registers
 
 The design is **not signed off**, in either revision. Release 1.0 has not been made.
 
-The latest whole run is release run R11 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
-15064bd, fast-forwarded during detailed route to 4b1d42a, whose only other changes are documents and the ECO
-stage's script; runs/r11_release.rst). It is the first run of the RTL of 54b8ab8, in which the handshake
-outputs are gated by the timed resets as well as the raw ones and a coordinate at or above `TILE_ROWS` no
-longer stalls the unit, and of the shift mode that times `scan_en` (+5.27 ns of setup at SS in shift). Its
-base revision ended in **SIGNOFF FAIL** on one real miss, the port-register skew of `clk`: the clock-tree
-stage gave the clock pin of `u_stage.input_valid` a buffer of its own in series for slew, which clocks that
-one register 68.4 ps after the mean at SS (53.8 ps at TT) against 45.5 ps. Electrical, routing and DRC
-failed only on pending rows that R10 had left and R11 made stale, and the record on two figures that the
-shift mode's timing of `scan_en` moved; the rows and the record are renewed from R11. Everything else passed:
-setup +8.3 ps at SS, hold +4.2 ps at FF, data slew 304.2 ps (the first run since R7 under 320 ps), no router
-markers, DRC, LVS, IR drop, power, the bench, coverage and mutants, and the own checks but utilization.
+The latest whole run is release run R12 (`make signoff THREADS=12 SIGNOFF_THREADS=10` from a clean clone of
+92b7d2d, fast-forwarded during the run to 2a79694, whose only other changes are the sign-off record and the
+pending rows; runs/r12_release.rst). Its RTL is that of 54b8ab8, as in R11: the handshake outputs gated by
+the timed resets as well as the raw ones, a coordinate at or above `TILE_ROWS` no longer stalling the unit,
+and the shift mode timing `scan_en`. Its clock-tree stage keeps every port register on a near leaf: one more
+than 20 um from its leaf's driver moves to the nearest ungated leaf, so the slew repair puts no clock buffer
+in series with it.
 
-The global-route stage kept its hold margin this time (+15.0 ps at FF against R10's -2.4 ps), and the ECO
-stage mended the routed block's -5.8 ps of setup and -0.2 ps of hold with 8 threshold swaps on the routed
-wires and no route. The changed revision's held route of change order 1 ended with no marker after four
-rounds, and its sign-off run failed clocks on the same register (70.8 ps at SS) and passed every other check
-that finished before the session landed (slack, electrical, routing, LVS, power, IR drop, bench, coverage,
-the frozen check and more); drc, gate-level simulation, mutants and the record had not finished.
+The base revision ended in **SIGNOFF OPEN**: 28 checks passed, and the one open item is the
+die-area goal (32,920 um2 against 27,900), listed in `signoff/pending` with its cause below. Only SIGNOFF
+PASS is signed off, so the base is not. The port-register skew that failed R11 is now 23.8 ps at SS against
+45.5 ps. Setup +10.2 ps at SS, hold +2.7 ps at FF, data slew 278.3 ps, no router markers and no route in the
+ECO stage, DRC, LVS, IR drop, power, the bench, coverage, mutants and the record all passed, and the own
+checks pass but utilization.
 
-The next step is the clock-tree stage: a port register must not get a clock buffer in series for slew. It
-should move to a nearer leaf, or its leaf be split, so that it stays on the tree's level.
+The changed revision of R12 (change order 1 on R12's base) had not finished at this commit. Its latest
+finished sign-off run is R7's (SIGNOFF FAIL only on a stale pending row); R11's stopped unfinished, with
+clocks failed on the port-register skew that R12 mends in the base.
 
-The figures below and the table are R11's base revision (commit 4b1d42a) unless a line names another run;
-R7 (d284b14) is still the latest changed revision with a finished sign-off run, and its figures are
-named as R7's.
+The figures below and the table are R12's base revision (commit 92b7d2d) unless a line names another run;
+R7 (d284b14) is still the latest changed revision with a finished sign-off run, and its figures are named as
+R7's.
 
-- Closed in R11 (base): setup at SS, TT and FF in both modes, hold, clock-pin slew, data slew, load, router
-  markers (none after detailed route, no route in the ECO stage), global route without overflow, DRC, LVS and
-  routing, static IR drop, power, the bench, coverage, mutants, equivalence, crossings, gate-level
-  simulation, and the own checks (SLVT share, macro-channel usage, scan shift through 16 chains, four-state
-  run, reset fan-out), with utilization open. Closed in R7 (changed revision): the same, with the frozen
+- Closed in R12 (base): setup at SS, TT and FF in both modes, hold, port-register skew, clock-pin slew, data
+  slew, load, router markers (none after detailed route, no route in the ECO stage), global route without
+  overflow, DRC, LVS and routing, static IR drop, power, the bench, coverage, mutants, equivalence,
+  crossings, gate-level simulation, the record, and the own checks (SLVT share, macro-channel usage, scan
+  shift through 16 chains, four-state run, reset fan-out), with utilization and the die area open.
+- Closed in R7 (changed revision): the same but port-register skew, which R7 met at 44.1 ps, with the frozen
   check and the 300-cell check.
-- Port-register skew: missed in R11 (68.4 ps at SS, one register behind a series clock buffer) and R10
-  (52.4 ps, after a held ECO route); met in R9 (44.5 ps). Listed in `signoff/pending` with R11's figures.
-- Data slew: met in R11 (304.2 ps at SS); before it, seven of eight whole runs since R2 had one net over the
-  limit. The ECO stage now swaps the driver of a net over 88% of the limit on the routed wires to SLVT in
-  place (runs/r11_release.rst).
-- Hold margin: R11 met hold at +4.2 ps at FF, above run F3's +2.8 ps (R9: +0.7 ps). The global-route stage
-  now repairs hold again after its last slew repair, and the ECO stage mends a small miss by threshold swaps
-  to RVT before it adds buffers.
+- Port-register skew: met in R12 (23.8 ps at SS) once no port register can take a series clock buffer;
+  missed in R11 (68.4 ps, one register behind such a buffer) and R10 (52.4 ps, after a held ECO route).
+- Data slew: met in R11 and R12 (278.3 ps at SS in R12); before R11, seven of eight whole runs since R2 had
+  one net over the limit. The ECO stage swaps the driver of a net over 88% of the limit on the routed wires
+  to SLVT in place.
+- Hold margin: R12 met hold at +2.7 ps at FF (R11 +4.2 ps, R9 +0.7 ps). The global-route stage repairs hold
+  again after its last slew repair, and the ECO stage mends a small miss by threshold swaps to RVT before it
+  adds buffers.
 - The tests of the reset gating and of coordinates beyond the tile (`core_reset_pulse`, `axi_reset_pulse`,
   `coordinate_range`) fail on the RTL before 54b8ab8 and pass after it. They stand in the extra bench, which
   mutants and coverage run, because the main run list in `design.json` is at sign-off's limit of twelve; the
-  bench check of a release therefore does not run them. R11's sign-off used the testbench of 15064bd,
-  without them.
+  bench check of a release therefore does not run them.
 - Known weakness, not mended: if both resets are released together after the least length at power-up, the
   core domain can leave reset before the AXI domain's timed reset has cleared a random `write_pending`, and a
   spurious register write is performed (seen on 1 of 16 random starts in a scratch bench). No document sets
@@ -74,37 +70,38 @@ named as R7's.
   runs/t18_upright_margin.rst), so the area goal and the 4:1 outline exclude each other with this memory.
   T18 was not adopted. A third way, two 256x64 halves per bank, changes the memories that the requirements
   fix, and was not run.
-- Utilization stays below 48% for the same reason (43.00% placed, 45.63% final in R11).
+- Utilization stays below 48% for the same reason (43.00% placed, 45.61% final in R12).
 - Hold at its cause: the planned macro clock advance (run F5) took the hold buffers from 10,584 (F3) to
-  7,810 (R1); R11's clock-tree stage added 7,214 cells (5,906 hold buffers) and its global-route stage 1,783
-  (1,732 hold buffers).
+  7,810 (R1); R12's clock-tree stage added 7,206 cells (5,899 hold buffers) and its global-route stage 1,679
+  (1,621 hold buffers). The clock-tree stage's hold repair leaves setup at -79.6 ps, which global route
+  takes back with threshold swaps.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off run of R11; changed revision R7 at d284b14 |
+| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off run of R12; changed revision R7 at d284b14 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, same runs |
 | Write priority, changed revision | a waiting tile beat lands within 5 cycles | longest wait 4 cycles (240 beats with the window full) | `test=write_priority,revision=change1`, R7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 (survivor 19, unreachable); the bench proper alone 28 of 30 and 19 of 20 | R11; the bench alone on 0553688 |
-| Coverage | 90% of lines and branches | 100% and 100% | R11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 (survivor 19, unreachable); the bench proper alone 28 of 30 and 19 of 20 | R12; the bench alone on 0553688 |
+| Coverage | 90% of lines and branches | 100% and 100% | R12 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,504 synthesized; 34,730 placed; the clock-tree stage adds 7,214 and global route 1,783, 43,727 in all, unchanged by detailed route and the ECO stage; the changed revision 43,887 in R7 (33,861 synthesized) | R11; R7 |
-| Setup at 909 ps | 0 ps or better | +8.3 ps at SS, +164.4 at TT, +230.9 at FF in `func`; shift +5.27 ns at SS, `scan_en` timed; changed revision +9.7 ps at SS (R7) | sign-off run of R11 |
-| Hold | 0 ps or better | +4.2 ps at FF, +15.4 at TT, +32.2 at SS, in both modes; changed revision +3.2 ps at FF (R7) | sign-off run of R11 |
-| Port-register skew | 45.5 ps (5% of the period) | **68.4 ps at SS and 53.8 at TT, failed** (one register, `u_stage.input_valid`), 45.0 at FF; R9 44.5 ps; changed revision 44.1 ps at SS (R7) | sign-off run of R11 |
-| Clock-pin slew at TT | 60 ps | 30.9 ps; changed revision 52.1 ps (R7) | sign-off run of R11 |
-| Data slew | 320 ps (library) | 304.2 ps at SS, 305.1 at TT, 306.8 at FF; R7: 315.8 ps, both revisions | sign-off run of R11 |
-| Utilization | 48% | 43.00% placed, 45.63% final, open | R11 |
-| Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | R11; trials T1 and T18 |
+| Cells | about 50,000 (estimate) | 33,504 synthesized; 34,730 placed; the clock-tree stage adds 7,206 and global route 1,679, 43,615 in all, unchanged by detailed route and the ECO stage; the changed revision 43,887 in R7 (33,861 synthesized) | R12; R7 |
+| Setup at 909 ps | 0 ps or better | +10.2 ps at SS, +167.0 at TT, +234.8 at FF in `func`; shift +5.27 ns at SS, `scan_en` timed; changed revision +9.7 ps at SS (R7) | sign-off run of R12 |
+| Hold | 0 ps or better | +2.7 ps at FF, +11.7 at TT, +26.5 at SS, in both modes; changed revision +3.2 ps at FF (R7) | sign-off run of R12 |
+| Port-register skew | 45.5 ps (5% of the period) | 23.8 ps at SS, 16.5 at TT, 14.6 at FF; R11 68.4 ps at SS, failed (`u_stage.input_valid` behind a series clock buffer); changed revision 44.1 ps at SS (R7) | sign-off run of R12 |
+| Clock-pin slew at TT | 60 ps | 37.0 ps; changed revision 52.1 ps (R7) | sign-off run of R12 |
+| Data slew | 320 ps (library) | 278.3 ps at SS, 273.5 at TT, 286.7 at FF; R7: 315.8 ps, both revisions | sign-off run of R12 |
+| Utilization | 48% | 43.00% placed, 45.61% final, open | R12 |
+| Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | R12; trials T1 and T18 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
-| SLVT share | 25% at most | 0.93% (405 of 43,727 cells) | `make checks` in R11 |
-| Scan chains | 16 | 16, shift simulation passes through all (525 cycles; changed revision 527 in R7) | `make checks` in R11 |
-| Global-route overflow, channel usage | none, 85% at most | none; channel usage 74.1% at most | `make checks` in R11 |
-| Power | about 60 mW (budget) | 52.9 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW (R7) | sign-off run of R11 |
-| Static IR drop | 3% per rail | 1.95% at worst | sign-off run of R11 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off runs of R11 and R7 |
-| Router markers | none | none after detailed route, and no route in the ECO stage; none after the change order's held route (four rounds in R11, three in R7) | R11; R7 |
+| SLVT share | 25% at most | 0.94% (409 of 43,615 cells) | `make checks` in R12 |
+| Scan chains | 16 | 16, shift simulation passes through all (525 cycles; changed revision 527 in R7) | `make checks` in R12 |
+| Global-route overflow, channel usage | none, 85% at most | none; channel usage 73.9% at most | `make checks` in R12 |
+| Power | about 60 mW (budget) | 52.9 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW (R7) | sign-off run of R12 |
+| Static IR drop | 3% per rail | 1.95% at worst | sign-off run of R12 |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off runs of R12 and R7 |
+| Router markers | none | none after detailed route, and no route in the ECO stage; none after the change order's held route (four rounds in R11, three in R7) | R12; R11; R7 |
 | Cells changed by change order 1 | 300 at most | 14 | `make signoff-change1` in R7 |
-| Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks fails on port skew; electrical, routing and DRC only on stale pending rows and the record on two moved figures, both renewed since; die area open and listed | R11 at 4b1d42a |
+| Whole sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; only the die-area goal open and listed; R11 SIGNOFF FAIL on port skew | R12 at 92b7d2d |
 | Whole sign-off, change order 1 | SIGNOFF PASS | R11: stopped in its sign-off run when the session landed; clocks failed on port skew (70.8 ps at SS), every other finished check passed (drc, gate-level simulation, mutants and the record unfinished); R7: SIGNOFF FAIL only on a stale pending row | R11 at 4b1d42a; R7 at d284b14 |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
