@@ -442,7 +442,7 @@ as they stood for run P6; earlier runs used earlier versions of them.
      - :doc:`r11_release`
    * - R12 release run, ``make signoff`` of 92b7d2d (2a79694 from detailed route on), port registers kept on a near clock leaf
      - 54b8ab8, flow of 92b7d2d
-     - whole sign-off of the base: OPEN, 28 checks pass, only the die-area goal open (listed); port-register skew 23.8 ps at SS
+     - whole sign-off of both revisions: OPEN, only the die-area goal open (listed); base 28 checks pass, port-register skew 23.8 ps at SS; changed revision 29 pass
      - +10.2
      - 0
      - +2.7 (FF)

@@ -1,5 +1,5 @@
-R12: release run with port registers kept on a near leaf
-=========================================================
+R12: release run with port registers kept on a near leaf, both revisions open only on the die area
+==================================================================================================
 
 ``make signoff THREADS=12 SIGNOFF_THREADS=10`` from a clean clone of 92b7d2d with an empty build folder,
 started at 04:46 (UTC) in one start. The RTL is that of 54b8ab8, as in R11. The one flow change from R11 is
@@ -122,6 +122,35 @@ and 45.61% final (open, listed), channels 73.9%, scan shift through 16 chains in
 165 checks, reset fan-out: all pass but utilization. The hand-off views were written.
 
 Hold at FF is 1.5 ps below R11's; the flow's own view of the same database read +3.8 ps.
+
+Changed revision
+----------------
+
+The branch started at 08:25 on the base's final database. Change order 1's ECO added 12 cells and swept 2,
+moved 4 loads of the reservation, put the three new flops on clock leaf ``clkbuf_leaf_35_clk_regs`` and
+into the scan chain ahead of ``u_bank_select/reserve``, and routed 18 nets with every other net held. The
+held route's rule check fell from 12 to 4, 2 and 0 markers over four rounds (08:29 to 09:10). The flow's
+view of the changed revision read setup +10.8 ps at SS and hold -4.2 ps at FF; the same session read the
+base at -4.3 ps of hold, where the base's sign-off read +2.7 ps, so that view is about 7 ps pessimistic on
+hold at FF here.
+
+Its sign-off run started at 09:11 and ended at 10:12 in **SIGNOFF OPEN**::
+
+    PASS  frozen       7 of 7 items passed, 232 s
+    PASS  clocks       16 of 16 items passed, 1140 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 32920 (at most 27900) [open: 32,920 um2 against 27,900: the ECO keeps the base revision's outline, ...]
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN ogu_change1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Setup +10.8 ps at SS, +169.4 ps at TT, +234.7 ps at FF; hold +2.8 ps at FF, +14.3 ps at TT, +26.5 ps at SS.
+Port-register skew 23.4 ps at SS; clock-pin slew 37.0 ps; data slew 309.8 ps at SS (``place9969``); power
+52.83 mW; IR drop 1.95%; routing 0 violations (426,145 um); DRC, LVS, equivalence to the patched RTL, the
+frozen check, gate-level simulation; bench 1,000 rows per kcycle (655 over the whole run); coverage 100% and
+100%; mutants 29 of 30; record 23 of 23 (the row renewed from R11's database held). Own checks: 14 cells
+added, removed, resized or moved against 300, scan shift through 16 chains in 528 cycles. 43,625 placed
+cells (33,841 synthesized). The hand-off views were written, and ``make signoff`` ended with exit status 0
+at 10:19, 5 h 33 min after its start.
 
 Not run
 -------

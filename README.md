@@ -32,21 +32,23 @@ PASS is signed off, so the base is not. The port-register skew that failed R11 i
 ECO stage, DRC, LVS, IR drop, power, the bench, coverage, mutants and the record all passed, and the own
 checks pass but utilization.
 
-The changed revision of R12 (change order 1 on R12's base) had not finished at this commit. Its latest
-finished sign-off run is R7's (SIGNOFF FAIL only on a stale pending row); R11's stopped unfinished, with
-clocks failed on the port-register skew that R12 mends in the base.
+The changed revision of R12 (change order 1 as an ECO on R12's base) also ended in **SIGNOFF OPEN**: 29
+checks passed, the frozen check among them, and the one open item is the same die-area goal, since the ECO
+keeps the base's outline. Setup +10.8 ps at SS, hold +2.8 ps at FF, port-register skew 23.4 ps, 14 cells
+changed against 300, and the held route of its nets ended with no marker after four rounds. Neither revision
+is signed off, and release 1.0 is not made.
 
 The figures below and the table are R12's base revision (commit 92b7d2d) unless a line names another run;
-R7 (d284b14) is still the latest changed revision with a finished sign-off run, and its figures are named as
-R7's.
+the changed revision's figures are from R12's sign-off of change order 1 where a line says so.
 
 - Closed in R12 (base): setup at SS, TT and FF in both modes, hold, port-register skew, clock-pin slew, data
   slew, load, router markers (none after detailed route, no route in the ECO stage), global route without
   overflow, DRC, LVS and routing, static IR drop, power, the bench, coverage, mutants, equivalence,
   crossings, gate-level simulation, the record, and the own checks (SLVT share, macro-channel usage, scan
   shift through 16 chains, four-state run, reset fan-out), with utilization and the die area open.
-- Closed in R7 (changed revision): the same but port-register skew, which R7 met at 44.1 ps, with the frozen
-  check and the 300-cell check.
+- Closed in R12 (changed revision): the same checks of sign-off, with the frozen check, the 300-cell check
+  and the scan shift through 16 chains (528 cycles); its hand-off views were written. `make signoff` ended
+  with exit status 0 at 10:19.
 - Port-register skew: met in R12 (23.8 ps at SS) once no port register can take a series clock buffer;
   missed in R11 (68.4 ps, one register behind such a buffer) and R10 (52.4 ps, after a held ECO route).
 - Data slew: met in R11 and R12 (278.3 ps at SS in R12); before R11, seven of eight whole runs since R2 had
@@ -78,31 +80,31 @@ R7's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off run of R12; changed revision R7 at d284b14 |
+| Gathered rows per kcycle, steady state (BF16) | 1000 or more | 1000 (658 over the whole run); changed revision 1000 (655) | bench `test=workload`, sign-off runs of R12 |
 | Gathered rows per kcycle, FP8 | 1000 or more | 1000 | bench `test=fp8`, same runs |
 | Write priority, changed revision | a waiting tile beat lands within 5 cycles | longest wait 4 cycles (240 beats with the window full) | `test=write_priority,revision=change1`, R7 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 (survivor 19, unreachable); the bench proper alone 28 of 30 and 19 of 20 | R12; the bench alone on 0553688 |
 | Coverage | 90% of lines and branches | 100% and 100% | R12 |
 | Issue to operand write | 6 cycles at most | 5 edges | bench, every run |
-| Cells | about 50,000 (estimate) | 33,504 synthesized; 34,730 placed; the clock-tree stage adds 7,206 and global route 1,679, 43,615 in all, unchanged by detailed route and the ECO stage; the changed revision 43,887 in R7 (33,861 synthesized) | R12; R7 |
-| Setup at 909 ps | 0 ps or better | +10.2 ps at SS, +167.0 at TT, +234.8 at FF in `func`; shift +5.27 ns at SS, `scan_en` timed; changed revision +9.7 ps at SS (R7) | sign-off run of R12 |
-| Hold | 0 ps or better | +2.7 ps at FF, +11.7 at TT, +26.5 at SS, in both modes; changed revision +3.2 ps at FF (R7) | sign-off run of R12 |
-| Port-register skew | 45.5 ps (5% of the period) | 23.8 ps at SS, 16.5 at TT, 14.6 at FF; R11 68.4 ps at SS, failed (`u_stage.input_valid` behind a series clock buffer); changed revision 44.1 ps at SS (R7) | sign-off run of R12 |
-| Clock-pin slew at TT | 60 ps | 37.0 ps; changed revision 52.1 ps (R7) | sign-off run of R12 |
-| Data slew | 320 ps (library) | 278.3 ps at SS, 273.5 at TT, 286.7 at FF; R7: 315.8 ps, both revisions | sign-off run of R12 |
+| Cells | about 50,000 (estimate) | 33,504 synthesized; 34,730 placed; the clock-tree stage adds 7,206 and global route 1,679, 43,615 in all, unchanged by detailed route and the ECO stage; the changed revision 43,625 (33,841 synthesized) | R12 |
+| Setup at 909 ps | 0 ps or better | +10.2 ps at SS, +167.0 at TT, +234.8 at FF in `func`; shift +5.27 ns at SS, `scan_en` timed; changed revision +10.8 ps at SS | sign-off runs of R12 |
+| Hold | 0 ps or better | +2.7 ps at FF, +11.7 at TT, +26.5 at SS, in both modes; changed revision +2.8 ps at FF | sign-off runs of R12 |
+| Port-register skew | 45.5 ps (5% of the period) | 23.8 ps at SS, 16.5 at TT, 14.6 at FF; R11 68.4 ps at SS, failed (`u_stage.input_valid` behind a series clock buffer); changed revision 23.4 ps at SS | sign-off runs of R12 |
+| Clock-pin slew at TT | 60 ps | 37.0 ps, both revisions | sign-off runs of R12 |
+| Data slew | 320 ps (library) | 278.3 ps at SS, 273.5 at TT, 286.7 at FF; changed revision 309.8 ps at SS | sign-off runs of R12 |
 | Utilization | 48% | 43.00% placed, 45.61% final, open | R12 |
 | Outline | 4:1, die area 27,900 um2 at most | 362.88 x 90.72 um, 32,920 um2, area open | R12; trials T1 and T18 |
 | Signal layers | M1 to M7 | M2 to M7 | flow settings |
 | SLVT share | 25% at most | 0.94% (409 of 43,615 cells) | `make checks` in R12 |
-| Scan chains | 16 | 16, shift simulation passes through all (525 cycles; changed revision 527 in R7) | `make checks` in R12 |
+| Scan chains | 16 | 16, shift simulation passes through all (525 cycles; changed revision 528) | `make checks` and `make signoff-change1` in R12 |
 | Global-route overflow, channel usage | none, 85% at most | none; channel usage 73.9% at most | `make checks` in R12 |
-| Power | about 60 mW (budget) | 52.9 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW (R7) | sign-off run of R12 |
+| Power | about 60 mW (budget) | 52.9 mW with the workload's activity (35.1 mW of it the macros' estimate); changed revision 52.8 mW | sign-off runs of R12 |
 | Static IR drop | 3% per rail | 1.95% at worst | sign-off run of R12 |
-| DRC, LVS | no class of error beyond a stock block's | pass, pass | sign-off runs of R12 and R7 |
-| Router markers | none | none after detailed route, and no route in the ECO stage; none after the change order's held route (four rounds in R11, three in R7) | R12; R11; R7 |
-| Cells changed by change order 1 | 300 at most | 14 | `make signoff-change1` in R7 |
+| DRC, LVS | no class of error beyond a stock block's | pass, pass, both revisions | sign-off runs of R12 |
+| Router markers | none | none after detailed route, and no route in the ECO stage; none after the change order's held route (four rounds in R12) | R12 |
+| Cells changed by change order 1 | 300 at most | 14 | `make signoff-change1` in R12 |
 | Whole sign-off, base | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; only the die-area goal open and listed; R11 SIGNOFF FAIL on port skew | R12 at 92b7d2d |
-| Whole sign-off, change order 1 | SIGNOFF PASS | R11: stopped in its sign-off run when the session landed; clocks failed on port skew (70.8 ps at SS), every other finished check passed (drc, gate-level simulation, mutants and the record unfinished); R7: SIGNOFF FAIL only on a stale pending row | R11 at 4b1d42a; R7 at d284b14 |
+| Whole sign-off, change order 1 | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the frozen check among them; only the die-area goal open and listed | R12 at 92b7d2d |
 
 `LANES` is at 32, the largest value that the requirements allow, and the design stays below the planned
 50,000 cells: its datapath is mostly registers and narrow selection, which ASAP7 maps into few cells
