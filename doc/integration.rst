@@ -55,7 +55,8 @@ between edges. The outputs that complete a handshake are also gated by the raw r
 period (909 ps) of the reset port falling. A transfer that completes in that time belongs to the traffic that
 the reset discards, so the obligations below cover it. The timed reset gates them as well, so they stay low
 until the domain's first cycle after the reset. A reset must stay low for at least two edges of its
-domain's clock.
+domain's clock. At power-up both resets must be asserted, and ``rst_n`` must rise no earlier than
+``axi_rst_n``.
 
 After a core reset (``rst_n``):
 

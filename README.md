@@ -61,10 +61,9 @@ the changed revision's figures are from R12's sign-off of change order 1 where a
   `coordinate_range`) fail on the RTL before 54b8ab8 and pass after it. They stand in the extra bench, which
   mutants and coverage run, because the main run list in `design.json` is at sign-off's limit of twelve; the
   bench check of a release therefore does not run them.
-- Known weakness, not mended: if both resets are released together after the least length at power-up, the
-  core domain can leave reset before the AXI domain's timed reset has cleared a random `write_pending`, and a
-  spurious register write is performed (seen on 1 of 16 random starts in a scratch bench). No document sets
-  an order for the two resets at power-up.
+- `core_reset_pulse` and `axi_reset_pulse` hold each reset low at exactly two edges of its own clock at
+  power-up, so `rst_n` rises two or three core cycles before `axi_rst_n`, an order that the integration notes
+  exclude. They pass from their random power-up states, but that power-up is not a legal one.
 - Outline: the die-area goal of 27,900 um2 is missed (32,920 um2). A 4:1 die of 27,900 um2 is at most 83.5 um
   tall and an upright staging bank stands 84 um; turned, the banks have no access point on any of their 1,068
   pins (trial T1, runs/t1_turned_banks.rst). Upright banks across the full core height fit a 27,896 um2 die
